@@ -1,0 +1,282 @@
+Aludra-DCS plan
+===============
+
+Aludra-DCS is the deformable correlation sampler of the stereo depth NPU, one flat ASAP7 block at
+1.0 GHz with one clock, about 50,000 placed cells and ten SRAM macros. The NPU carries two instances,
+one per camera pair. For each left pixel (x, y) the update unit sends a disparity d and eight learned
+offsets. Each offset places a sample point k in the right-image feature rows. The block fetches the four
+neighbours of each point (32 INT8 channels each), interpolates them bilinearly and correlates the result
+with the pixel's left feature vector in eight groups of four channels. The ports and transfers are in
+doc/interface.rst. This note is the specification of everything behind them.
+
+Function
+--------
+
+Positions are in sixteenths of a pixel. For point k of pixel (x, y):
+
+- column position ``px = 16x - d + ox[k]`` (18 bits signed), ``x0 = px >> 4`` (floor), ``fx = px & 15``
+- vertical offset ``oc = clamp(oy[k], -16, 15)``, row position ``py = 16y + oc``, ``y0 = py >> 4``,
+  ``fy = py & 15``; y0 is y - 1 or y
+
+The four corners are a = (x0, y0), b = (x0+1, y0), c = (x0, y0+1) and e = (x0+1, y0+1). A corner
+with a column below 0 or at W and above, or a row below 0 or at H and above, reads as zero in every
+channel. For each channel i, with all values signed:
+
+============================================== ============ ===========================
+Step                                           Width        Range
+============================================== ============ ===========================
+``h0 = a(16 - fx) + b fx``                     13 bits      -2048 to 2032
+``h1 = c(16 - fx) + e fx``                     13 bits      -2048 to 2032
+``v = h0(16 - fy) + h1 fy``                    17 bits      -32768 to 32512
+``s = (v + 128) >> 8``, arithmetic             8 bits       -128 to 127
+``S_g = sum of s_i l_i, i = 4g to 4g+3``       18 bits      -65024 to 65536
+``R_g = sat8((S_g + r) >> shift)``             8 bits       -128 to 127
+============================================== ============ ===========================
+
+Here l_i is channel i of the left vector, r is ``1 << (shift - 1)`` for a shift above 0 and 0 for a
+shift of 0, the shift is arithmetic, and sat8 clamps to -128 to 127. The hardware forms
+``h = 16a + (b - a) fx`` and ``v = 16 h0 + (h1 - h0) fy``, which are the same values. The C model in
+model/ implements exactly this table.
+
+Memories
+--------
+
+================== ===================== ===== =================================================
+Memory             Macro                 Count Contents
+================== ===================== ===== =================================================
+Right-row banks    ``fakeram_256x128``   8     four right rows of up to 256 pixels, 2 words a pixel
+Left queue         ``fakeram7_64x256``   1     one left vector a pixel, 64 pixels
+Offset queue       ``fakeram7_128x64``   1     one pixel beat as two words, 64 pixels
+================== ===================== ===== =================================================
+
+Rows are numbered by a running row number R that counts every row of every frame since reset. Frame
+row y of a frame whose first row has running number B is row R = B + y. Only R mod 4 is kept in
+hardware, as the frame's row base ``base = B mod 4``, which advances by H mod 4 at each frame.
+
+Right pixel (column c, running row R) is held in bank ``b = 4 (R mod 2) + (c mod 4)`` at address
+``{(R >> 1) mod 2, c >> 2, half}`` (1 + 6 + 1 bits), where half 0 holds channels 0 to 15 and half 1
+channels 16 to 31. The ring slot of row R is R mod 4. The four corners of a point differ in column
+parity and in row parity, so they always lie in four different banks. Two pixels two columns apart with
+the same offsets use complementary banks. The address formulas use R and not y, so frames of any
+height follow each other without a gap and the row parity stays right for odd H.
+
+Each macro sits behind a wrapper (``dcs_sram_256x128``, ``dcs_sram_64x256``, ``dcs_sram_128x64``)
+with ports ``clk``, ``ce``, ``we``, ``addr``, ``wdata`` and ``rdata``. Read data appears after the
+rising edge that takes the read and is valid for that cycle only. The kit ships no usable model for two
+of the macros, so rtl/macro_models/ holds the project's own models of all three, read by simulation and
+never by synthesis. The macros have a typical Liberty view only, so every figure that depends on their
+timing or power is an estimate, and sign-off derates them by 10%.
+
+Units
+-----
+
+One module a file, in rtl/.
+
+======================== ================================================================================
+Unit                     Job
+======================== ================================================================================
+``dcs_offset_ingress``   takes ``ofs_`` beats, decodes configuration into a two-entry ring, writes pixel beats
+                         to the offset queue and reads them for dispatch
+``dcs_left_ingress``     takes ``lf_`` beats, writes one 256-bit word a pixel to the left queue, and sends each
+                         lane its pixels' vectors 64 bits a cycle
+``dcs_row_writer``       takes ``rf_`` beats, keeps the running row, stages each beat at its bank, and marks rows
+                         complete
+``dcs_dispatch``         counts x and y, checks the row rules, and gives pixel pairs to the lanes: 4n and 4n+2,
+                         then 4n+1 and 4n+3
+``dcs_sample_address``   (two) stage A0: sample position, fractions, banks, word addresses, out-of-frame flags
+``dcs_bank_arbiter``     stage A1: conflict check between the lanes and the row writer, bank enables and
+                         addresses, stall of the losing lane
+``dcs_bank``             (eight) write staging register, SRAM, and read capture register (stage A2)
+``dcs_read_crossbar``    stage A3: four corner words for each lane from eight banks, zero for out-of-frame
+                         corners, into the operand slots
+``dcs_lane``             (two) operand slots, interpolation, products, group sums, shift, rounding,
+                         saturation, and a result buffer of two pixels
+``dcs_result_merge``     takes results from the lanes in pixel order and drives ``cor_``
+``dcs_reset``            retimes ``rst_n`` and distributes the port and logic resets
+``dcs_clock_gate``       wraps the kit's ICG cell, with ``scan_en`` on its test enable
+======================== ================================================================================
+
+The package ``dcs_pkg`` holds ``CHANNELS_PER_CYCLE`` (C: 4, 8 or 16) and the sizes derived from it:
+
+- ``SUBCYCLES = 16 / C``, the cycles that one corner word serves in a lane
+- ``POINT_CYCLES = 32 / C``, the cycles a lane spends on one point
+- ``OPERAND_SLOTS = ceil((3 + SUBCYCLES) / SUBCYCLES)``: 2 at C = 4, 3 at C = 8, 4 at C = 16
+
+Read pipeline
+-------------
+
+A lane reads the four corner words of one half of one point at a time, so a pixel takes 16 reads in the
+order (point 0, half 0), (point 0, half 1), (point 1, half 0) and so on.
+
+======= ===================================================================================
+Stage   Work in the cycle
+======= ===================================================================================
+P       pixel stage of ``dcs_sample_address``: ``16x - d`` and the clamped offsets, registered
+A0      ``dcs_sample_address``: px, py, fx, fy, corner banks, addresses and out-of-frame flags,
+        registered as the lane's request
+A1      ``dcs_bank_arbiter``: grants, then bank enables and addresses driven straight to the
+        SRAM pins; the SRAM latches them at the end of A1
+A2      the SRAM reads; ``dcs_bank`` captures the word in a register beside the macro
+A3      ``dcs_read_crossbar`` selects each lane's four corner words, zeroes out-of-frame
+        corners and loads an operand slot
+======= ===================================================================================
+
+From the request register (end of A0) to the operand slot (end of A3) takes exactly four cycles when
+nothing stalls, which is the architecture's limit. No register stands between the arbiter and the SRAM's
+address, enable and write-enable pins. Write data is staged a cycle or more ahead in ``dcs_bank``, so
+only enables and addresses travel in A1.
+
+Arbitration rules, all settled in A1:
+
+- The two lanes work as a pair on the same point and half. A lane's request is eligible when it is
+  valid and the lane has a free operand slot credit.
+- When the eligible requests of both lanes share a bank, the lane that lost last wins and the other
+  waits. Otherwise both are granted.
+- A lane that has been granted holds until the other lane's request of the same step is granted too.
+  Only then do both A0 stages load their next request. The lanes therefore stall together and stay on
+  the same point, which keeps pixels x and x+2 in complementary banks.
+- The row writer writes, in each cycle, every staged beat whose bank no granted lane reads. When the
+  row writer is full (a beat waits at ``rf_`` for a staging register that is still occupied), it wins
+  instead: its staged banks are written and every lane request that needs one of them waits.
+- Out-of-frame corners need no bank and take part in no conflict.
+
+Operand slot credits: a lane holds ``OPERAND_SLOTS`` credits. A grant takes one, and the slot returns it
+once the lane has used the word for its ``SUBCYCLES`` cycles. So back-pressure on ``cor_`` can stop the
+lanes at any point without losing a read. At C = 8 a slot is held from its grant to the end of its
+second use, five cycles, and three slots keep a read every two cycles.
+
+Lane
+----
+
+A lane consumes one operand slot over ``SUBCYCLES`` cycles, C channels a cycle, and keeps the slot's
+fx, fy, point, half and pixel fields with the data. The stages are registered as follows (each fits
+1.0 GHz at the slow corner with margin for the SRAM-free logic):
+
+- L1: select the C channels of each corner, ``h = 16a + (b - a) fx`` for both rows
+- L2: ``v = 16 h0 + (h1 - h0) fy``, then ``s = (v + 128) >> 8``
+- L3: products ``s_i l_i``
+- L4: group sums of four products
+- L5: shift, round, saturate, and collect the eight groups of the point
+
+The left vector comes from ``dcs_left_ingress`` as four 64-bit beats (channels 0 to 7, 8 to 15, 16 to
+23, 24 to 31) and is held in a two-entry buffer in the lane, one for the pixel in work and one for the
+next. A point enters the result buffer (two pixels, 16 points) only when it has room, and the lane stops
+using slots while the buffer cannot take the points already in its pipeline.
+
+Each pixel carries its own frame's shift from dispatch down the lanes, so a shift change between frames
+applies from the first point of the new frame even while old results are still leaving.
+
+Results leave in pixel order: lane A's pixels 4n and 4n+1, then lane B's 4n+2 and 4n+3. The two-pixel
+result buffers let either lane run a pixel pair ahead of the merge.
+
+Rows and frames
+---------------
+
+Configuration. ``dcs_offset_ingress`` keeps two configuration entries, indexed by frame number mod 2.
+It takes the configuration of frame N+2 only once dispatch has started the last pixel of frame N. The row
+writer and the left ingress read the entry of the frame they are taking, and dispatch that of the frame
+it is dispatching, so each unit switches W, H and the row base exactly at its own frame boundary.
+
+Row writer. It writes rows in running order. The first beat of a frame waits until that frame's
+configuration has been taken. It may take a beat of running row R only when every pixel of row R - 3 has
+had all its reads granted (the slot of R - 4 is then free). A beat goes into the staging register of its
+bank when that register is empty. A row is complete when its last beat has been written into its bank;
+the writer takes no beat of the next row before that.
+
+Dispatch. Pixel (x, y) of running row R may start when row R + 1 is complete, or when y + 1 = H and row
+R is complete. Rows below 0 and at H and above read as zero and count as present. Dispatch reads pixels
+4n, 4n+2, 4n+1 and 4n+3 from the offset queue and gives them to the lanes as two pairs. W is a multiple of
+4, so a row always holds whole groups of four. The pixel descriptor carries x, y, d, the eight offset
+pairs, W, H, the shift, the row base and a flag for the last pair of a row. When the last pair of a row
+has had all its reads granted, a pulse tells the row writer that the row's slot rules have moved on.
+
+After reset the offset ingress drops pixel beats until a configuration beat, and the row writer and the
+left ingress drop beats until a ``tuser`` beat.
+
+Reset and clocking
+------------------
+
+``rst_n`` is synchronous. ``dcs_reset`` retimes it with two registers and drives two resets:
+
+- the port reset, active from the edge after the second retiming register, for every ``tready``
+  register, so that each ``tready`` is low one cycle before its logic is in reset
+- the logic reset, one register later, replicated so that each region sees it a fixed three cycles after
+  the pin
+
+A ``tready`` register is cleared while either reset is active, so it also stays low for the cycle after
+the logic leaves reset. doc/interface.rst gives the edges and the minimum assertion of two cycles. No
+flip-flop has an asynchronous reset, because no ASAP7 scan flop has one.
+
+Every register group with an enable is clock-gated through ``dcs_clock_gate`` (the kit's ICG cell, test
+enable on ``scan_en``), and the enable of a group that has a reset includes the logic reset, so a gated
+group is reset like any other. Datapath registers have no reset; their valid bits do.
+
+The clock enters at the middle of the south edge. The tree is balanced from the root by the tree builder
+with a clock wire model on M5 and large buffers, so that the port registers at both ends and in the island
+arrive within 30 ps of each other. The SRAM clock pins are joined to the register tree after the tree is
+built.
+
+Throughput
+----------
+
+A lane makes one point every ``POINT_CYCLES`` cycles and the block one every ``16 / C``, so the peak is
+0.5 points a cycle at C = 8. Row writes take no lane cycle at C = 8, since the lanes read every other
+cycle. A conflict where the offset field breaks costs the losing lane one cycle, which the third operand
+slot absorbs when it is isolated. The target is 0.4 points a cycle at C = 8 and moves in proportion with
+C. The workload run of the testbench measures it.
+
+Floorplan
+---------
+
+The block sits in a long, narrow slot between the feature extractor (north) and the update unit
+(south). The die is 4:1 with its long edges north and south, and the core is sized by
+flow/floorplan.py from the synthesized cell area so that cells and macros fill 46% of it at floorplan.
+
+Macro area is 13,153 um2: eight banks of 16.72 x 84 um (11,236 um2), the left queue of 33.25 x 46.8 um
+(1,556 um2) and the offset queue of 16.72 x 21.6 um (361 um2). With the planning estimate of about
+5,500 um2 of cells, the core is (5,500 + 13,153) / 0.46 = 40,550 um2, close to 403 x 101 um. The
+measured figure of each run is in runs/.
+
+- The eight banks stand in one row along the north edge, in two halves around a central island of about
+  90 um. The west half holds the parity-0 banks (0 to 3) and the east half the parity-1 banks (4 to 7).
+- Banks stand in pairs, the left one mirrored, so that each pair's pins (all on the macro's left edge,
+  on M4) face one shared pin channel of at least 15 um. The channel holds the staging and capture
+  registers, the hold buffers on the SRAM inputs and taps.
+- The island holds both lanes, the arbiter, the crossbar, dispatch, the row writer and the result merge.
+  Each half sends 512 read bits into it, partly through the strip south of the banks on M2 and M4.
+- The west end holds the left queue and its ingress under the ``lf_`` pins, and the east end the offset
+  queue and its ingress over the ``ofs_`` pins.
+- The ``rf_`` pins stand on the north edge over the island, ``cor_``, ``clk`` and ``rst_n`` at the middle
+  of the south edge, ``scan_in`` on the west edge and ``scan_out`` on the east edge.
+
+Signals route on M2 to M7. The grid has M1 and M2 rails and straps on M8 and M9, which are the block's
+supply pins, and each macro is joined from its M4 pins up to the grid. Logic uses LVT first, SLVT only
+where repair needs it, so that SLVT stays under 32% of cells.
+
+Timing budgets
+--------------
+
+The clock is 1.0 GHz at the slow corner (SS, 0.63 V, 100 C) with 30 ps of setup uncertainty, 5% OCV
+derates on cells and nets and 10% on the SRAMs, whose views are typical only.
+
+A1, arbiter to the SRAM pins. The SRAM takes 50 ps of setup, 55 ps with its derate. The request
+registers and the arbiter sit at the centre of the island, and the outer banks' pins lie about 125 um in
+x and 45 um in y away. The budget is 1,000 - 30 (uncertainty) - 55 (setup) = 915 ps for the request
+register's clock-to-output, the arbiter's grant logic (about 250 ps), the address mux and about 170 um of
+buffered wire on M4 to M7 (about 300 ps at SS), which leaves about 250 ps of margin for clock skew and
+the hold buffers on the SRAM inputs.
+
+A2, SRAM to the capture register beside it. The read takes 218 ps (240 ps derated) and the register is
+a few microns away, so A2 has more than half the cycle spare.
+
+A3, capture registers to the operand slots. Each corner word is an eight-to-one select of 128 bits
+whose inputs lie up to 125 um from the island. The select is decoded from registered bank numbers, so
+the path is wire plus three mux levels, about 450 ps at SS.
+
+Port budgets. The extractor streams have 400 ps of input delay and the update-unit streams 450 ps, each
+counted from the mean clock arrival at the registers. Every input is registered within a few gate levels
+of its pin, and every output comes straight from a register, so each port path holds about 500 ps of
+wire and margin.
+
+Flat timing. The block is one flat level with no hardened partitions, so sign-off timing is already flat
+and no separate flat timing script is needed.
