@@ -30,6 +30,8 @@ package dcs_pkg;
     logic [3:0][2:0] bank;           // corners a, b, c, e
     logic [3:0][7:0] address;
     logic [3:0] outside;             // corner out of frame, reads zero
+    logic [BANKS-1:0] bank_needed;   // banks of the corners inside the frame
+    logic [BANKS-1:0][7:0] bank_address;
     logic [3:0] fraction_x;
     logic [3:0] fraction_y;
     logic [2:0] point;
