@@ -1,0 +1,36 @@
+include = "signoff/aludra_dcs.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/asap7/aludra_dcs/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/aludra_dcs/base/6_final.odb"
+gds = "build/flow/results/asap7/aludra_dcs/base/6_final.gds"
+
+# MACROS
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macro_models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/macro_models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/macro_models/fakeram7_128x64.sv"]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/aludra_dcs.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/aludra_dcs.sdc"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement, so the RTL ties scan_out low and leaves scan_in open"
