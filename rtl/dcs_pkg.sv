@@ -2,7 +2,7 @@
 package dcs_pkg;
 
   // SIZING
-  parameter int CHANNELS_PER_CYCLE = 8;                 // 4, 8 or 16
+  parameter int CHANNELS_PER_CYCLE = 4;                 // 4, 8 or 16
   localparam int SUBCYCLES = 16 / CHANNELS_PER_CYCLE;   // cycles one corner word serves
   localparam int POINT_CYCLES = 32 / CHANNELS_PER_CYCLE;
   localparam int OPERAND_SLOTS = (3 + 2 * SUBCYCLES - 1) / SUBCYCLES;
