@@ -1,3 +1,4 @@
+NUM_CORES ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 BUILD := build/flow
 STAMPS := $(BUILD)/stamps
@@ -88,3 +89,28 @@ views: $(STAMPS)/final.done
 check-floorplan: $(STAMPS)/place.done
 	$(OPENROAD) -python -no_init -threads 1 -exit scripts/check_floorplan.py \
 	  --config flow/config.mk --work $(BUILD)
+
+# MODEL AND CASES
+.PHONY: cases test test-function test-early signoff fourstate picture
+cases:
+	$(MAKE) -C model cases
+
+# CONTINUOUS INTEGRATION
+# Function checks on the sources, the flow through placement, the early sign-off run on the placed
+# database and the floorplan check. Each signoff run gets its own output folder.
+SIGNOFF_CONFIG := signoff/aludra_dcs.toml
+SIGNOFF_OUT := build/signoff-ci
+PLACED_ODB := $(BUILD)/results/asap7/aludra_dcs/base/3_place.odb
+
+test-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(NUM_CORES) --out $(SIGNOFF_OUT)/function
+
+test-early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) -j $(NUM_CORES) --out $(SIGNOFF_OUT)/early
+
+test: test-function place test-early check-floorplan
+
+# LAYOUT PICTURE
+# doc/layout.png is generated: make picture DEF=<a DEF written from the stage's database>
+picture:
+	$(PYTHON_EXE) scripts/layout_picture.py $(DEF) doc/layout.png

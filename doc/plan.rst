@@ -235,7 +235,9 @@ flow/floorplan.py from the synthesized cell area so that cells and macros fill 4
 Macro area is 13,153 um2: eight banks of 16.72 x 84 um (11,236 um2), the left queue of 33.25 x 46.8 um
 (1,556 um2) and the offset queue of 16.72 x 21.6 um (361 um2). With the planning estimate of about
 5,500 um2 of cells, the core is (5,500 + 13,153) / 0.46 = 40,550 um2, close to 403 x 101 um. The
-measured figure of each run is in runs/.
+first synthesis at four channels (run synth-c4) gave 8,103 um2 of cells with the flip-flops counted at
+their scan size, so the core is (8,103 + 13,153) / 0.46 = 46,210 um2, which is 433.3 x 106.7 um, in a
+die of 435.5 x 108.8 um. The island is 90 um wide (172.7 to 262.7 um) and each pin channel 20 um.
 
 - The eight banks stand in one row along the north edge, in two halves around a central island of about
   90 um. The west half holds the parity-0 banks (0 to 3) and the east half the parity-1 banks (4 to 7).
@@ -244,8 +246,9 @@ measured figure of each run is in runs/.
   registers, the hold buffers on the SRAM inputs and taps.
 - The island holds both lanes, the arbiter, the crossbar, dispatch, the row writer and the result merge.
   Each half sends 512 read bits into it, partly through the strip south of the banks on M2 and M4.
-- The west end holds the left queue and its ingress under the ``lf_`` pins, and the east end the offset
-  queue and its ingress over the ``ofs_`` pins.
+- The west end holds the left queue in the south-west corner, below the ``lf_`` pins, with its ingress
+  logic between them. The east end holds the offset queue in the north-east corner, above the ``ofs_``
+  pins, with its ingress logic between. Each queue faces the logic with its pin edge.
 - The ``rf_`` pins stand on the north edge over the island, ``cor_``, ``clk`` and ``rst_n`` at the middle
   of the south edge, ``scan_in`` on the west edge and ``scan_out`` on the east edge.
 
@@ -280,3 +283,19 @@ wire and margin.
 
 Flat timing. The block is one flat level with no hardened partitions, so sign-off timing is already flat
 and no separate flat timing script is needed.
+
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+Sign-off times two modes from one SDC, constraints/aludra_dcs.sdc, selected by ``SIGNOFF_MODE``:
+
+- ``func`` at 1,000 ps holds ``scan_en`` at 0 by case analysis, so only the functional paths into the
+  scan flops are timed.
+- ``shift`` at 10,000 ps holds ``scan_en`` at 1, so only the chains and the opened clock gates are
+  timed, with 4,000 ps budgets on every port.
+
+The flow itself times a third set (``SIGNOFF_MODE`` unset): the functional clock with ``scan_en`` free,
+so that hold repair covers the shift paths as well. There ``scan_en`` gets a multicycle path of ten
+periods for setup and keeps its hold check at the same edge. This holds because ``scan_en`` is a static
+test-mode input that changes only between shift and capture at the 100 MHz shift clock, and both
+sign-off modes time it with the value it has there. The exception never reaches sign-off.

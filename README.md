@@ -1,0 +1,62 @@
+# Aludra-DCS
+
+Aludra-DCS is the deformable correlation sampler of a stereo depth NPU. For each left-image pixel it
+takes a disparity and eight learned offsets from the update unit, places eight sample points in the
+right-image feature rows, fetches the four neighbours of each point (32 INT8 channels each),
+interpolates them bilinearly and correlates the result with the pixel's left feature vector in eight
+groups of four channels. It is one flat ASAP7 block at 1.0 GHz with ten SRAM macros in a 4:1 outline,
+built with OpenROAD-flow-scripts.
+
+![Placed Aludra-DCS (run place-c4-1): eight banks along the north edge around the central island, left queue south-west, offset queue north-east](doc/layout.png)
+
+**Status: not signed off.** The design has been synthesized and placed. Clock tree, routing and the
+full sign-off run are the next work; the open items are in `signoff/pending`.
+
+## Targets and results
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Clock | 1.0 GHz at SS, 0.63 V, 100 C | WNS -141 ps placed, ideal clock | place-c4-1 |
+| Placed cells | about 50,000 | 50,636 | place-c4-1 |
+| Channels per cycle | 4 to 16, nearest 50,000 cells | 4 | synth-c4 |
+| Sustained throughput, scaled to 8 channels | at least 0.4 points a cycle | 0.50 (0.25 at 4 channels) | bench workload |
+| Outline | 4:1, 46% starting utilization | 435.5 x 108.8 um die, 46% | place-c4-1 |
+| SLVT share | at most 32% of cells | 12.1% | place-c4-1 |
+| Hold | met at FF | not yet measured | |
+| Static IR drop | 2% per rail | not yet measured | |
+
+Each run is described in `runs/`, with the table of all runs in `runs/runs.csv`.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module a file; `rtl/macro_models/` holds the SRAM models for simulation |
+| `tb/` | self-checking top-level testbench |
+| `model/` | C reference model and the case generator |
+| `tests/cases/` | generated test inputs and expected outputs |
+| `constraints/` | SDC for the functional and scan shift modes |
+| `flow/` | ORFS configuration, Tcl hooks and the Python floorplan script |
+| `scripts/` | the project's own checks |
+| `signoff/` | sign-off configuration and the locked limits |
+| `doc/` | specification (`plan.rst`), interface (`interface.rst`), review table |
+| `runs/` | run table and run records |
+
+## Tools
+
+The project needs the machine's `signoff` command (its sign-off), OpenROAD-flow-scripts in
+`$FLOW_HOME` with the ASAP7 platform, OpenROAD, Yosys with the slang front end, Verilator, Icarus
+Verilog, KLayout and gcc. Only `SIGNOFF PASS` from `signoff` counts as signed off.
+
+## Use
+
+The test command, which CI runs, is:
+
+    make test
+
+It runs the function checks of `signoff` (lock, design, bench, mutants), the flow through placement,
+`signoff --early` on the placed database and the floorplan check. Other targets: `make cases`
+regenerates `tests/cases` from the model, `make synth`, `floorplan`, `place`, `cts`, `route` and
+`final` run the flow stage by stage, and `make check-floorplan` checks the placed design. Stages
+depend on the content of their inputs, so a restored `build/` folder is reused when the sources are
+unchanged. `build/` may be a link to a cache folder.
