@@ -103,8 +103,11 @@ Ordering and flow control
   2W - 64 pixels. An extractor that sends both streams from one row buffer at the same pixel position
   deadlocks at pixel 64 for any W above 32.
 - The next frame's right rows are accepted while the last rows of a frame are still processed, once its
-  configuration beat has been taken. The first beat of a frame on ``rf_`` and on ``lf_`` is held
-  (``tready`` low) until the block has taken that frame's configuration beat on ``ofs_``.
+  configuration beat has been taken. The first beat of a frame on ``rf_`` and on ``lf_`` waits with
+  ``tready`` low until the block has taken that frame's configuration beat on ``ofs_``. It is not taken
+  early to wait inside the block. ``tready`` rises two edges after the configuration transfer at the
+  earliest, so the first beat completes at the third edge after it or later. After a reset this applies
+  to every beat up to the first ``tuser`` beat, because any of them may open the first frame.
 - The block takes the configuration of frame N+2 only once it has started every pixel of frame N, so
   ``ofs_`` can wait at a configuration beat.
 - Each pixel is processed with the W, H and shift of its own frame. A change of any of them between

@@ -19,41 +19,76 @@ module dcs_left_ingress (
   output logic [1:0][63:0] vector_data
 );
 
-  // PORT COUNT
-  // Beats are counted as they are accepted, so tready can be held low ahead of the first beat of
-  // a frame until the configuration of that frame has been taken. W and H are copied at the frame
-  // start, because this stream can still be inside a frame whose ring entry has been released.
+  // PORT REGISTER
   logic accept;
+  logic port_valid;
+  logic port_user;
+  logic [127:0] port_data;
+  logic port_clk;
+  logic move;                        // port beat leaves this cycle
+
+  assign accept = lf_tvalid && lf_tready;
+
+  dcs_clock_gate u_gate_port (
+    .clk(clk),
+    .enable(accept),
+    .scan_en(scan_en),
+    .gclk(port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    port_data <= lf_tdata;
+    port_user <= lf_tuser;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      port_valid <= 1'b0;
+    end else begin
+      port_valid <= accept || (port_valid && !move);
+    end
+  end
+
+  // FRAME POSITION
+  // The counters give the position of the beat in the port register. W and H are copied at the
+  // frame start, because this stream can still be inside a frame whose ring entry has been released.
+  logic drop;
   logic push;
   logic pop;
   logic seeking;                     // dropping beats until a tuser beat after reset
-  logic [2:0] frame_count;           // frames accepted since reset, mod 8
-  logic frame_ready;                 // configuration of the port's frame is taken
-  logic frame_open;
+  logic [2:0] frame_count;           // frames taken since reset, mod 8
+  logic [2:0] frame_count_next;
+  logic frame_ready;                 // configuration of the port beat's frame is taken
   logic frame_ready_next;
+  logic frame_load;
+  logic frame_end;
   logic [7:0] last_column;           // W - 1
   logic [9:0] last_row;              // H - 1
-  logic port_half;
-  logic [7:0] port_column;
-  logic [9:0] port_row;
-  logic port_frame_end;
+  logic beat_half;
+  logic [7:0] beat_column;
+  logic [9:0] beat_row;
   logic [8:0] frame_width;
   logic [9:0] frame_height;
+  logic [1:0] buffer_count;
+  logic [1:0] buffer_count_next;
   logic settings_clk;
-  logic port_clk;
+  logic position_clk;
 
-  assign accept = lf_tvalid && lf_tready;
-  assign push = accept && (!seeking || lf_tuser);
-  assign frame_open = !frame_ready && config_count != frame_count;
-  assign port_frame_end = port_half && port_column == last_column && port_row == last_row;
-  assign frame_ready_next = frame_open || (frame_ready && !(push && port_frame_end));
+  assign drop = seeking && !port_user;
+  assign move = port_valid && (drop || (frame_ready && buffer_count != 2'd2));
+  assign push = move && !drop;
 
-  assign frame_width = config_width[frame_count[0]];
-  assign frame_height = config_height[frame_count[0]];
+  assign frame_end = beat_half && beat_column == last_column && beat_row == last_row;
+  assign frame_count_next = frame_count + {2'd0, push && frame_end};
+  assign frame_ready_next = config_count != frame_count_next;
+  assign frame_load = frame_ready_next && (!frame_ready || (push && frame_end));
+
+  assign frame_width = config_width[frame_count_next[0]];
+  assign frame_height = config_height[frame_count_next[0]];
 
   dcs_clock_gate u_gate_settings (
     .clk(clk),
-    .enable(frame_open),
+    .enable(frame_load),
     .scan_en(scan_en),
     .gclk(settings_clk)
   );
@@ -63,36 +98,38 @@ module dcs_left_ingress (
     last_row <= frame_height - 10'd1;
   end
 
-  dcs_clock_gate u_gate_port (
+  dcs_clock_gate u_gate_position (
     .clk(clk),
-    .enable(rst || push || frame_open),
+    .enable(rst || push || frame_load),
     .scan_en(scan_en),
-    .gclk(port_clk)
+    .gclk(position_clk)
   );
 
-  always_ff @(posedge port_clk) begin
+  always_ff @(posedge position_clk) begin
     if (rst) begin
       seeking <= 1'b1;
       frame_count <= 3'd0;
       frame_ready <= 1'b0;
-      port_half <= 1'b0;
-      port_column <= 8'd0;
-      port_row <= 10'd0;
+      beat_half <= 1'b0;
+      beat_column <= 8'd0;
+      beat_row <= 10'd0;
     end else begin
-      frame_ready <= frame_ready_next;
       if (push) begin
         seeking <= 1'b0;
-        port_half <= !port_half;
-        if (port_half) begin
-          port_column <= port_column + 8'd1;
+      end
+      frame_count <= frame_count_next;
+      frame_ready <= frame_ready_next;
+      if (push) begin
+        beat_half <= !beat_half;
+        if (beat_half) begin
+          beat_column <= beat_column + 8'd1;
         end
-        if (port_half && port_column == last_column) begin
-          port_column <= 8'd0;
-          port_row <= port_row + 10'd1;
+        if (beat_half && beat_column == last_column) begin
+          beat_column <= 8'd0;
+          beat_row <= beat_row + 10'd1;
         end
-        if (port_frame_end) begin
-          port_row <= 10'd0;
-          frame_count <= frame_count + 3'd1;
+        if (frame_end) begin
+          beat_row <= 10'd0;
         end
       end
     end
@@ -100,8 +137,6 @@ module dcs_left_ingress (
 
   // INPUT BUFFER
   logic [1:0][127:0] buffer_entry;
-  logic [1:0] buffer_count;
-  logic [1:0] buffer_count_next;
   logic buffer_head;
   logic buffer_tail;
   logic head_valid;
@@ -126,7 +161,7 @@ module dcs_left_ingress (
     );
 
     always_ff @(posedge entry_clk) begin
-      entry <= lf_tdata;
+      entry <= port_data;
     end
 
     assign buffer_entry[e] = entry;
@@ -144,12 +179,32 @@ module dcs_left_ingress (
     end
   end
 
+  // PORT READY
+  // tready rises only when the beat that will sit in the port register next cycle is sure to leave
+  // it in that cycle, and the configuration of the frame of the beat after it has been taken. Both
+  // outcomes are prepared from registers, so the port inputs reach this register only through the
+  // accept AND and one select.
+  logic held;                        // port beat stays for the next cycle
+  logic next_frame_end;              // beat in the port next cycle ends its frame
+  logic after_ready;                 // configuration taken for the frame of the beat after it
+  logic ready_holding;
+  logic ready_taking;
+
+  assign held = port_valid && !move;
+  assign next_frame_end = beat_column == last_column && beat_row == last_row && (beat_half ^ push);
+  assign after_ready = next_frame_end ? config_count != frame_count_next + 3'd1 : frame_ready_next;
+
+  assign ready_holding = held ? buffer_count_next != 2'd2 && after_ready : frame_ready_next;
+  assign ready_taking = buffer_count_next != 2'd2 && after_ready;
+
   // The port reset clears tready one cycle ahead of the logic reset.
   always_ff @(posedge clk) begin
     if (rst_port || rst) begin
       lf_tready <= 1'b0;
+    end else if (accept) begin
+      lf_tready <= ready_taking;
     end else begin
-      lf_tready <= buffer_count_next != 2'd2 && frame_ready_next;
+      lf_tready <= ready_holding;
     end
   end
 

@@ -22,18 +22,50 @@ module dcs_offset_ingress (
   output logic [127:0] pair_b
 );
 
-  // PORT DECODE
-  // Configuration beats are decoded at the port and never enter the buffer. Pixel beats are
-  // counted as they are accepted, so tready can be held low ahead of a configuration beat while
-  // the ring is full.
+  // PORT REGISTER
   logic accept;
+  logic port_valid;
+  logic port_user;
+  logic [127:0] port_data;
+  logic port_clk;
+  logic move;                        // port beat leaves this cycle
+
+  assign accept = ofs_tvalid && ofs_tready;
+
+  dcs_clock_gate u_gate_port (
+    .clk(clk),
+    .enable(accept),
+    .scan_en(scan_en),
+    .gclk(port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    port_data <= ofs_tdata;
+    port_user <= ofs_tuser;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      port_valid <= 1'b0;
+    end else begin
+      port_valid <= accept || (port_valid && !move);
+    end
+  end
+
+  // PORT DECODE
+  // Configuration beats are decoded in the port register and never enter the buffer. Once
+  // aligned, frames are counted and tuser is no longer read.
   logic aligned;                     // a configuration beat has been taken since reset
-  logic expect_config;               // the next beat opens a frame
+  logic aligned_next;
+  logic expect_config;               // the port beat opens a frame
   logic expect_config_next;
+  logic port_config;
+  logic port_pixel;
   logic config_take;
   logic push;
   logic pop;
   logic [2:0] released_count;
+  logic [2:0] config_count_next;
   logic [2:0] outstanding;
   logic ring_space;
   logic [8:0] frame_width;
@@ -43,16 +75,16 @@ module dcs_offset_ingress (
   logic [7:0] column;
   logic [9:0] row;
   logic row_end;
+  logic last_row;
   logic frame_end;
+  logic [1:0] buffer_count;
+  logic [1:0] buffer_count_next;
 
-  // Once aligned, frames are counted and tuser is no longer read.
-  assign accept = ofs_tvalid && ofs_tready;
-  assign config_take = accept && (aligned ? expect_config : ofs_tuser);
-  assign push = accept && aligned && !expect_config;
-
-  // The release of this cycle is not counted, which can only hold tready low one cycle longer.
-  assign outstanding = config_count - released_count;
-  assign ring_space = outstanding[2:1] == 2'b00;
+  assign port_config = aligned ? expect_config : port_user;
+  assign port_pixel = aligned && !expect_config;
+  assign move = port_valid && (!port_pixel || buffer_count != 2'd2);
+  assign config_take = move && port_config;
+  assign push = move && port_pixel;
 
   // The port's frame is the one whose configuration was taken last.
   assign frame_width = config_width[!config_count[0]];
@@ -60,7 +92,9 @@ module dcs_offset_ingress (
   assign column_next = {1'b0, column} + 9'd1;
   assign row_next = row + 10'd1;
   assign row_end = column_next == frame_width;
-  assign frame_end = row_end && row_next == frame_height;
+  assign last_row = row_next == frame_height;
+  assign frame_end = row_end && last_row;
+  assign aligned_next = aligned || config_take;
   assign expect_config_next = config_take ? 1'b0 : expect_config || (push && frame_end);
 
   // CONFIGURATION RING
@@ -81,9 +115,9 @@ module dcs_offset_ingress (
     );
 
     always_ff @(posedge config_clk) begin
-      width <= ofs_tdata[8:0];
-      height <= ofs_tdata[25:16];
-      shift <= ofs_tdata[35:32];
+      width <= port_data[8:0];
+      height <= port_data[25:16];
+      shift <= port_data[35:32];
     end
 
     assign config_width[e] = width;
@@ -105,9 +139,7 @@ module dcs_offset_ingress (
       config_count <= 3'd0;
       released_count <= 3'd0;
     end else begin
-      if (config_take) begin
-        config_count <= config_count + 3'd1;
-      end
+      config_count <= config_count_next;
       if (config_release) begin
         released_count <= released_count + 3'd1;
       end
@@ -150,8 +182,6 @@ module dcs_offset_ingress (
 
   // INPUT BUFFER
   logic [1:0][127:0] buffer_entry;
-  logic [1:0] buffer_count;
-  logic [1:0] buffer_count_next;
   logic buffer_head;
   logic buffer_tail;
   logic head_valid;
@@ -176,7 +206,7 @@ module dcs_offset_ingress (
     );
 
     always_ff @(posedge entry_clk) begin
-      entry <= ofs_tdata;
+      entry <= port_data;
     end
 
     assign buffer_entry[e] = entry;
@@ -194,14 +224,45 @@ module dcs_offset_ingress (
     end
   end
 
+  // PORT READY
+  // tready rises only when the beat that will sit in the port register next cycle is sure to leave
+  // it in that cycle, and, if the beat after it may open a frame, the ring has room for that
+  // configuration. A configuration beat is therefore never taken while the ring is full, and it
+  // always leaves the port register in the next cycle. Both outcomes are prepared from registers,
+  // so the port inputs reach this register only through the accept AND and one select.
+  logic held;                        // port beat stays for the next cycle
+  logic next_frame_end;              // beat in the port next cycle is the last pixel of its frame
+  logic penultimate_column;
+  logic leaves_next;
+  logic config_after_empty;
+  logic config_after_full;
+  logic ready_holding;
+  logic ready_taking;
+
+  // The release of this cycle is not counted, which can only hold tready low one cycle longer.
+  assign config_count_next = config_count + {2'd0, config_take};
+  assign outstanding = config_count_next - released_count;
+  assign ring_space = outstanding[2:1] == 2'b00;
+
+  assign held = port_valid && !move;
+  assign penultimate_column = {1'b0, column_next} + 10'd1 == {1'b0, frame_width};
+  assign next_frame_end = !config_take && (push ? penultimate_column && last_row : frame_end);
+  assign leaves_next = !(aligned_next && !expect_config_next) || buffer_count_next != 2'd2;
+  assign config_after_empty = !aligned_next || expect_config_next;
+  assign config_after_full = !aligned_next || (!expect_config_next && next_frame_end);
+
+  assign ready_holding = held ? leaves_next && (!config_after_full || ring_space)
+                              : !config_after_empty || ring_space;
+  assign ready_taking = leaves_next && (!config_after_full || ring_space);
+
   // The port reset clears tready one cycle ahead of the logic reset.
   always_ff @(posedge clk) begin
     if (rst_port || rst) begin
       ofs_tready <= 1'b0;
-    end else if (expect_config_next) begin
-      ofs_tready <= ring_space;
+    end else if (accept) begin
+      ofs_tready <= ready_taking;
     end else begin
-      ofs_tready <= buffer_count_next != 2'd2;
+      ofs_tready <= ready_holding;
     end
   end
 

@@ -25,51 +25,83 @@ module dcs_row_writer
   output logic [3:0] rows_written
 );
 
-  // PORT COUNT
-  // Beats are counted as they are accepted, so tready can be held low ahead of the first beat of
-  // a frame until its configuration has been taken, and ahead of the first beat of a row until
-  // the ring slot of that row is free.
+  // PORT REGISTER
   logic accept;
+  logic port_valid;
+  logic port_user;
+  logic [127:0] port_data;
+  logic port_clk;
+  logic move;                        // port beat leaves this cycle
+
+  assign accept = rf_tvalid && rf_tready;
+
+  dcs_clock_gate u_gate_port (
+    .clk(clk),
+    .enable(accept),
+    .scan_en(scan_en),
+    .gclk(port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    port_data <= rf_tdata;
+    port_user <= rf_tuser;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      port_valid <= 1'b0;
+    end else begin
+      port_valid <= accept || (port_valid && !move);
+    end
+  end
+
+  // FRAME POSITION
+  // The counters give the position of the beat in the port register. W and H are copied at the
+  // frame start, because this stream can still be inside a frame whose ring entry has been released.
+  logic drop;
   logic push;
   logic pop;
   logic seeking;                     // dropping beats until a tuser beat after reset
-  logic [2:0] frame_count;           // frames accepted since reset, mod 8
-  logic frame_ready;                 // configuration of the port's frame is taken
-  logic frame_open;
+  logic [2:0] frame_count;           // frames taken since reset, mod 8
+  logic [2:0] frame_count_next;
+  logic frame_ready;                 // configuration of the port beat's frame is taken
   logic frame_ready_next;
+  logic frame_load;
   logic [7:0] last_column;           // W - 1
   logic [9:0] last_row;              // H - 1
-  logic port_half;
-  logic [7:0] port_column;
-  logic [9:0] port_row;
-  logic [3:0] port_running_row;
-  logic [3:0] rows_done;
-  logic [3:0] rows_pending;          // running row at the port less rows whose reads are done
-  logic row_allowed_next;
-  logic port_row_end;
-  logic port_frame_end;
+  logic beat_half;
+  logic [7:0] beat_column;
+  logic [9:0] beat_row;
+  logic [3:0] beat_running_row;
+  logic [3:0] running_row_next;
+  logic last_column_match;
+  logic beat_row_end;
+  logic beat_frame_end;
   logic [8:0] frame_width;
   logic [9:0] frame_height;
+  logic [1:0] buffer_count;
+  logic [1:0] buffer_count_next;
   logic settings_clk;
-  logic port_clk;
+  logic position_clk;
 
-  assign accept = rf_tvalid && rf_tready;
-  assign push = accept && (!seeking || rf_tuser);
-  assign frame_open = !frame_ready && config_count != frame_count;
-  assign port_row_end = port_half && port_column == last_column;
-  assign port_frame_end = port_row_end && port_row == last_row;
-  assign frame_ready_next = frame_open || (frame_ready && !(push && port_frame_end));
+  assign drop = seeking && !port_user;
+  assign move = port_valid && (drop || (frame_ready && buffer_count != 2'd2));
+  assign push = move && !drop;
 
-  // Running row R is accepted only while R <= rows_done + 2, which frees the slot of row R - 4.
-  assign rows_pending = port_running_row - rows_done;
-  assign row_allowed_next = (push && port_row_end) ? rows_pending < 4'd2 : rows_pending < 4'd3;
+  assign last_column_match = beat_column == last_column;
+  assign beat_row_end = beat_half && last_column_match;
+  assign beat_frame_end = beat_row_end && beat_row == last_row;
+  assign frame_count_next = frame_count + {2'd0, push && beat_frame_end};
+  assign frame_ready_next = config_count != frame_count_next;
+  assign frame_load = frame_ready_next && (!frame_ready || (push && beat_frame_end));
+  assign running_row_next = beat_running_row + {3'd0, push && beat_row_end};
 
-  assign frame_width = config_width[frame_count[0]];
-  assign frame_height = config_height[frame_count[0]];
+  assign frame_width = config_width[frame_count_next[0]];
+  assign frame_height = config_height[frame_count_next[0]];
 
   dcs_clock_gate u_gate_settings (
     .clk(clk),
-    .enable(frame_open),
+    .enable(frame_load),
     .scan_en(scan_en),
     .gclk(settings_clk)
   );
@@ -79,38 +111,40 @@ module dcs_row_writer
     last_row <= frame_height - 10'd1;
   end
 
-  dcs_clock_gate u_gate_port (
+  dcs_clock_gate u_gate_position (
     .clk(clk),
-    .enable(rst || push || frame_open),
+    .enable(rst || push || frame_load),
     .scan_en(scan_en),
-    .gclk(port_clk)
+    .gclk(position_clk)
   );
 
-  always_ff @(posedge port_clk) begin
+  always_ff @(posedge position_clk) begin
     if (rst) begin
       seeking <= 1'b1;
       frame_count <= 3'd0;
       frame_ready <= 1'b0;
-      port_half <= 1'b0;
-      port_column <= 8'd0;
-      port_row <= 10'd0;
-      port_running_row <= 4'd0;
+      beat_half <= 1'b0;
+      beat_column <= 8'd0;
+      beat_row <= 10'd0;
+      beat_running_row <= 4'd0;
     end else begin
-      frame_ready <= frame_ready_next;
       if (push) begin
         seeking <= 1'b0;
-        port_half <= !port_half;
-        if (port_half) begin
-          port_column <= port_column + 8'd1;
+      end
+      frame_count <= frame_count_next;
+      frame_ready <= frame_ready_next;
+      beat_running_row <= running_row_next;
+      if (push) begin
+        beat_half <= !beat_half;
+        if (beat_half) begin
+          beat_column <= beat_column + 8'd1;
         end
-        if (port_row_end) begin
-          port_column <= 8'd0;
-          port_row <= port_row + 10'd1;
-          port_running_row <= port_running_row + 4'd1;
+        if (beat_row_end) begin
+          beat_column <= 8'd0;
+          beat_row <= beat_row + 10'd1;
         end
-        if (port_frame_end) begin
-          port_row <= 10'd0;
-          frame_count <= frame_count + 3'd1;
+        if (beat_frame_end) begin
+          beat_row <= 10'd0;
         end
       end
     end
@@ -118,8 +152,6 @@ module dcs_row_writer
 
   // INPUT BUFFER
   logic [1:0][137:0] buffer_entry;   // {tdata, column, half, row end}
-  logic [1:0] buffer_count;
-  logic [1:0] buffer_count_next;
   logic buffer_head;
   logic buffer_tail;
   logic head_valid;
@@ -146,7 +178,7 @@ module dcs_row_writer
     );
 
     always_ff @(posedge entry_clk) begin
-      entry <= {rf_tdata, port_column, port_half, port_row_end};
+      entry <= {port_data, beat_column, beat_half, beat_row_end};
     end
 
     assign buffer_entry[e] = entry;
@@ -164,12 +196,41 @@ module dcs_row_writer
     end
   end
 
+  // PORT READY
+  // tready rises only when the beat that will sit in the port register next cycle is sure to leave
+  // it in that cycle, the configuration of the frame of the beat after it has been taken, and that
+  // beat belongs to a running row R with R <= rows_done + 2 (its ring slot is free). Both outcomes
+  // are prepared from registers, so the port inputs reach this register only through the accept AND
+  // and one select.
+  logic [3:0] rows_done;
+  logic held;                        // port beat stays for the next cycle
+  logic next_row_end;                // beat in the port next cycle ends its row
+  logic next_frame_end;              // same, ends its frame
+  logic after_ready;                 // configuration taken for the frame of the beat after it
+  logic [3:0] pending_empty;         // running row after an empty port, less rows done
+  logic [3:0] pending_full;          // same, after the beat in the port next cycle
+  logic ready_holding;
+  logic ready_taking;
+
+  assign held = port_valid && !move;
+  assign next_row_end = last_column_match && (beat_half ^ push);
+  assign next_frame_end = next_row_end && beat_row == last_row;
+  assign after_ready = next_frame_end ? config_count != frame_count_next + 3'd1 : frame_ready_next;
+  assign pending_empty = running_row_next - rows_done;
+  assign pending_full = pending_empty + {3'd0, next_row_end};
+
+  assign ready_holding = held ? buffer_count_next != 2'd2 && after_ready && pending_full < 4'd3
+                              : frame_ready_next && pending_empty < 4'd3;
+  assign ready_taking = buffer_count_next != 2'd2 && after_ready && pending_full < 4'd3;
+
   // The port reset clears tready one cycle ahead of the logic reset.
   always_ff @(posedge clk) begin
     if (rst_port || rst) begin
       rf_tready <= 1'b0;
+    end else if (accept) begin
+      rf_tready <= ready_taking;
     end else begin
-      rf_tready <= buffer_count_next != 2'd2 && frame_ready_next && row_allowed_next;
+      rf_tready <= ready_holding;
     end
   end
 
