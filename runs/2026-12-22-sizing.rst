@@ -35,3 +35,23 @@ corner with an ideal clock, but the ``lf_`` input paths missed by up to 141 ps::
 The ``lf_tvalid`` path runs through the frame counters' increment (a ripple of OR3 gates) before its
 first register, after 400 ps of input delay. The fix is in the RTL: every input port goes into a
 register first, and the frame counting works on the registered beat.
+
+Inputs registered first
+-----------------------
+
+Run place-c4-2 repeats the placement on the RTL with every stream input registered before any
+decision. Setup at the slow corner, still with an ideal clock, is met::
+
+    worst slack max 2.01
+    tns max 0.00
+    placed cells (no taps): 51788, SLVT 5344 (10.3%)
+    Design area 21671 um^2 47% utilization.
+
+============== ============ ============ ============ =========
+Run            WNS (ps)     TNS (ps)     Placed cells SLVT
+============== ============ ============ ============ =========
+place-c4-1     -141.2       -1,062.8     50,636       12.1%
+place-c4-2     +2.0         0.0          51,788       10.3%
+============== ============ ============ ============ =========
+
+Clock tree, routing and the parasitics from extraction are not in these figures.

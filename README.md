@@ -16,12 +16,12 @@ full sign-off run are the next work; the open items are in `signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS, 0.63 V, 100 C | WNS -141 ps placed, ideal clock | place-c4-1 |
-| Placed cells | about 50,000 | 50,636 | place-c4-1 |
+| Clock | 1.0 GHz at SS, 0.63 V, 100 C | WNS +2 ps placed, ideal clock | place-c4-2 |
+| Placed cells | about 50,000 | 51,788 | place-c4-2 |
 | Channels per cycle | 4 to 16, nearest 50,000 cells | 4 | synth-c4 |
 | Sustained throughput, scaled to 8 channels | at least 0.4 points a cycle | 0.50 (0.25 at 4 channels) | bench workload |
 | Outline | 4:1, 46% starting utilization | 435.5 x 108.8 um die, 46% | place-c4-1 |
-| SLVT share | at most 32% of cells | 12.1% | place-c4-1 |
+| SLVT share | at most 32% of cells | 10.3% | place-c4-2 |
 | Hold | met at FF | not yet measured | |
 | Static IR drop | 2% per rail | not yet measured | |
 
