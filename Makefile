@@ -114,3 +114,9 @@ test: test-function place test-early check-floorplan
 # doc/layout.png is generated: make picture DEF=<a DEF written from the stage's database>
 picture:
 	$(PYTHON_EXE) scripts/layout_picture.py $(DEF) doc/layout.png
+
+# FOUR-STATE RESET CHECK
+# Icarus 13 cannot read some constructs of the RTL, so the check simulates the Verilog that the
+# slang front end elaborates (tests/fourstate/run.sh).
+fourstate:
+	$(MAKE) -C tests/fourstate fourstate-slang

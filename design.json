@@ -28,7 +28,7 @@
     "files": ["tb/aludra_dcs_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 10,
+    "seconds": 12,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

@@ -134,8 +134,10 @@ Every register of the logic reset             at every edge from k+3 to m+2
 First transfer into the block possible        edge m+4
 ============================================= =============================================
 
-So the reset latency is three cycles, and every ``tready`` falls one cycle before the logic behind it
-enters reset and rises one cycle after the logic leaves it. No port accepts a transfer while the logic
+So the reset latency is three cycles. Every ``tready`` falls one cycle before the logic behind it
+enters reset, and it can rise one cycle after the logic leaves it at the earliest. ``ofs_tready`` rises
+then; ``rf_tready`` and ``lf_tready`` rise once the first configuration beat has been taken (see
+Ordering and flow control). ``cor_tdata`` and ``cor_tlast`` are cleared with ``cor_tvalid``. No port accepts a transfer while the logic
 behind it is in reset. Transfers that complete at edges k to k+2 are taken and then lost in the reset.
 The minimum assertion length is two cycles (``rst_n`` low at two consecutive rising edges).
 

@@ -52,16 +52,22 @@ module dcs_result_merge (
   assign output_load = !cor_tvalid || cor_tready;
   assign spare_load = take && !output_load;
 
+  // The port register is cleared by reset, so cor_tdata and cor_tlast are known from then on.
   dcs_clock_gate u_output_gate (
     .clk(clk),
-    .enable(output_load && (spare_valid || take)),
+    .enable(rst || (output_load && (spare_valid || take))),
     .scan_en(scan_en),
     .gclk(output_clock)
   );
 
   always_ff @(posedge output_clock) begin
-    cor_tdata <= spare_valid ? spare_data : take_data;
-    cor_tlast <= spare_valid ? spare_last : take_last;
+    if (rst) begin
+      cor_tdata <= '0;
+      cor_tlast <= 1'b0;
+    end else begin
+      cor_tdata <= spare_valid ? spare_data : take_data;
+      cor_tlast <= spare_valid ? spare_last : take_last;
+    end
   end
 
   dcs_clock_gate u_spare_gate (

@@ -12,6 +12,9 @@ module aludra_dcs_tb;
   localparam int MAX_FRAMES = 8;
   localparam int NO_PROGRESS_LIMIT = 20000;
 
+  // Limits are set for C = 8 and stretched for a narrower datapath. A wider one only finishes sooner.
+  localparam int STRETCH = CHANNELS_PER_CYCLE < 8 ? 8 / CHANNELS_PER_CYCLE : 1;
+
   localparam int LEAD_FREE = 0;      // rf_ and lf_ run on their own
   localparam int LEAD_MIN = 1;       // rf_ leads lf_ by at most 2W - 64 pixels
   localparam int LEAD_MAX = 2;       // lf_ sends only while rf_ is held
@@ -94,6 +97,7 @@ module aludra_dcs_tb;
   int percent_low [4];                          // rf_, lf_, ofs_, cor_tready
   int percent_high [4];
   int cycle_limit;
+  int progress_limit;
 
   // RANDOM NUMBERS
   logic [63:0] random_state;
@@ -194,6 +198,8 @@ module aludra_dcs_tb;
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+    cycle_limit = cycle_limit * STRETCH;
+    progress_limit = NO_PROGRESS_LIMIT * STRETCH;
   endtask
 
   // FRAME TABLE
@@ -252,12 +258,13 @@ module aludra_dcs_tb;
     return frame_base[frame] + pixel;
   endfunction
 
+  // Rows wrap around the scene, so a frame can be taller than the scene.
   function automatic logic [127:0] feature_word(int frame, int pixel, int half, logic left);
     int column;
     int row;
     int index;
     column = int'(frame_origin[frame][15:8]) + pixel % frame_width[frame];
-    row = int'(frame_origin[frame][7:0]) + pixel / frame_width[frame];
+    row = (int'(frame_origin[frame][7:0]) + pixel / frame_width[frame]) % SCENE_ROWS;
     index = (row * SCENE_WIDTH + column) * 2 + half;
     return left ? scene_left[index] : scene_right[index];
   endfunction
@@ -287,6 +294,8 @@ module aludra_dcs_tb;
   longint reset_start;                // edge k
   longint reset_end;                  // edge m
   longint first_reset_start;
+  longint resume_cycle;               // first edge whose result belongs to the new frame
+  int resume_pixel;
   int expected_pixel;
   int expected_point;
   int check_end;
@@ -341,6 +350,10 @@ module aludra_dcs_tb;
       fail($sformatf("cor_tvalid %b in reset, k = %0d", cor_tvalid, reset_start));
     if (cycle >= first_reset_start + 4 && $isunknown({rf_tready, lf_tready, ofs_tready, cor_tvalid}))
       fail("unknown tready or cor_tvalid after reset");
+
+    // The offset queue is empty after a reset, so ofs_ can take a beat at edge m+4.
+    if (!reset_active && cycle == reset_end + 4 && ofs_tready !== 1'b1)
+      fail($sformatf("ofs_tready %b at the first edge after the reset, m = %0d", ofs_tready, reset_end));
 
     // Stalled result holds
     if (stalled && !valid_window && cycle >= first_reset_start + 4) begin
@@ -551,6 +564,8 @@ module aludra_dcs_tb;
   endtask
 
   // Restart point of the results after a reset ends
+  // Results of the old frame can still complete up to edge k+3 here, so with a two-cycle reset the
+  // new frame is compared only from edge k+4.
   task automatic resume_after_reset();
     int frame;
     if (restart_frame >= 0) begin
@@ -568,8 +583,8 @@ module aludra_dcs_tb;
     end
     if (frame >= frame_count)
       fail("reset left no frame to check");
-    expected_pixel = frame_base[frame];
-    expected_point = 0;
+    resume_pixel = frame_base[frame];
+    resume_cycle = reset_start + 4 > reset_end ? reset_start + 4 : reset_end;
     restart_frame = -1;
   endtask
 
@@ -580,6 +595,10 @@ module aludra_dcs_tb;
     check_ports();
     if (reset_count > 0 && !reset_active && cycle == reset_end)
       resume_after_reset();
+    if (reset_count > 0 && !reset_active && cycle == resume_cycle) begin
+      expected_pixel = resume_pixel;
+      expected_point = 0;
+    end
     check_result();
 
     if (chaos)
@@ -593,11 +612,11 @@ module aludra_dcs_tb;
     if (!chaos && !sources_on)
       cor_tready <= 1'b1;
 
-    if (!finished && expected_pixel >= check_end && cycle > reset_end && reset_count > 0)
+    if (!finished && expected_pixel >= check_end && cycle > resume_cycle && reset_count > 0)
       finished = 1'b1;
-    if (reset_count > 0 && cycle - last_progress > longint'(NO_PROGRESS_LIMIT))
+    if (reset_count > 0 && cycle - last_progress > longint'(progress_limit))
       fail($sformatf("no transfer for %0d cycles: result pixel %0d point %0d, rf frame %0d pixel %0d, lf frame %0d pixel %0d, ofs frame %0d pixel %0d",
-                     NO_PROGRESS_LIMIT, expected_pixel, expected_point, rf_frame, rf_pixel, lf_frame, lf_pixel,
+                     progress_limit, expected_pixel, expected_point, rf_frame, rf_pixel, lf_frame, lf_pixel,
                      ofs_frame, ofs_pixel));
     if (cycle > longint'(cycle_limit))
       fail($sformatf("watchdog at %0d cycles", cycle_limit));
@@ -630,6 +649,8 @@ module aludra_dcs_tb;
     reset_start = 0;
     reset_end = 0;
     first_reset_start = 0;
+    resume_cycle = -1;
+    resume_pixel = 0;
     expected_pixel = 0;
     expected_point = 0;
     finished = 1'b0;
@@ -689,9 +710,12 @@ module aludra_dcs_tb;
 
     case (scenario)
       RESET_MID: begin
-        // Reset the block alone in mid-frame, 150 pixels into frame 0.
+        // Reset the block alone in mid-frame, 150 pixels into frame 0, while a result is offered so
+        // that the last results before the reset leave during it.
         wait (ofs_frame == 0 && ofs_pixel >= 150);
         @(negedge clk);
+        while (cor_tvalid !== 1'b1)
+          @(negedge clk);
         pulse_reset(2);
       end
       RESET_RESTART: begin
