@@ -103,7 +103,7 @@ SIGNOFF_OUT := build/signoff-ci
 PLACED_ODB := $(BUILD)/results/asap7/aludra_dcs/base/3_place.odb
 
 test-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(NUM_CORES) --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(SIGNOFF_OUT)/function
 
 test-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) -j $(NUM_CORES) --out $(SIGNOFF_OUT)/early

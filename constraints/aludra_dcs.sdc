@@ -37,7 +37,9 @@ if {$dcs_mode eq "flow"} {
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
-set_load 5 [get_ports *]
+# Once the grid is built, get_ports also returns VDD and VSS, and a load on a supply port
+# crashes OpenSTA when the SDC is read again after the tree. Only signal ports get a load.
+set_load 5 [concat [all_inputs] [all_outputs]]
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay

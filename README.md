@@ -54,7 +54,7 @@ The test command, which CI runs, is:
 
     make test
 
-It runs the function checks of `signoff` (lock, design, bench, mutants), the flow through placement,
+It runs the function checks of `signoff` (lock, design, bench, coverage, mutants), the flow through placement,
 `signoff --early` on the placed database and the floorplan check. Other targets: `make cases`
 regenerates `tests/cases` from the model, `make synth`, `floorplan`, `place`, `cts`, `route` and
 `final` run the flow stage by stage, and `make check-floorplan` checks the placed design. Stages
