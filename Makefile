@@ -1,12 +1,13 @@
 NUM_CORES ?= 8
 FLOW_HOME ?= /opt/orfs/flow
-BUILD := build/flow
+BUILD ?= build/flow
 STAMPS := $(BUILD)/stamps
 CONFIG := $(CURDIR)/flow/config.mk
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CONFIG)
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(abspath $(BUILD)) \
+       NUM_CORES=$(NUM_CORES)
 OPENROAD ?= openroad
 
-.PHONY: synth floorplan place cts route final views check-floorplan FORCE
+.PHONY: synth floorplan place cts route final eco views check-floorplan FORCE
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
@@ -78,17 +79,87 @@ $(STAMPS)/route.done: $(STAMPS)/route.sha $(STAMPS)/cts.done
 $(STAMPS)/final.done: $(STAMPS)/final.sha $(STAMPS)/route.done
 	$(ORFS) clean_finish
 	$(ORFS) do-finish
+	$(ORFS) do-gds
+	touch $@
+
+# ECO
+# The round runs on the routed database and writes the fill stage of the eco variant, which
+# the flow's final report and GDS steps finish. Sign-off's parasitics are read where they exist.
+ECO_RESULTS := $(BUILD)/results/asap7/aludra_dcs/eco
+ECO_PARASITICS ?= build/signoff/aludra_dcs/parasitics
+
+eco: $(STAMPS)/eco.done
+
+$(STAMPS)/eco.done: $(STAMPS)/final.done flow/eco.tcl
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	  ECO_RESULTS_DIR=$(abspath $(ECO_RESULTS)) ECO_PARASITICS=$(abspath $(ECO_PARASITICS))
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	touch $@
 
 # HAND-OFF VIEWS
-views: $(STAMPS)/final.done
-	@echo "views: GDS, LEF, Liberty, netlist, SPEF and SDC hand-off is not written yet" >&2
-	@exit 1
+# Each corner's Liberty comes from a session of its own, in functional mode, from a copy of the
+# SDC without set_driving_cell.
+VIEWS ?= build/views
+VIEWS_SDC := $(BUILD)/views.sdc
+VIEWS_RUN = $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/views.tcl SIGNOFF_MODE=func \
+            VIEWS_SDC=$(abspath $(VIEWS_SDC)) VIEWS_DIR=$(abspath $(VIEWS))
+
+views: $(STAMPS)/eco.done
+	mkdir -p $(VIEWS)
+	grep -v '^set_driving_cell' constraints/aludra_dcs.sdc > $(VIEWS_SDC)
+	$(VIEWS_RUN) RUN_LOG_NAME_STEM=views_ss CORNERS=slow VIEWS_CORNER=ss
+	$(VIEWS_RUN) RUN_LOG_NAME_STEM=views_ff CORNERS=fast VIEWS_CORNER=ff
+	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/aludra_dcs.gds
+	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/aludra_dcs.v
+	cp $(ECO_RESULTS)/6_final.spef $(VIEWS)/aludra_dcs.spef
+	cp constraints/aludra_dcs.sdc $(VIEWS)/aludra_dcs.sdc
 
 # FLOORPLAN AND SCAN CHECK
 check-floorplan: $(STAMPS)/place.done
 	$(OPENROAD) -python -no_init -threads 1 -exit scripts/check_floorplan.py \
 	  --config flow/config.mk --work $(BUILD)
+
+# OWN CHECKS
+# Clock arrivals after the tree, one corner a session. The others read the final database,
+# or CHECK_ODB where given.
+CHECK_ODB ?= $(BUILD)/results/asap7/aludra_dcs/base/6_final.odb
+CHECK_RUN = $(OPENROAD) -python -no_init -threads 1 -exit
+SCAN := $(BUILD)/scan
+SCAN_CHAINS_REPORT := $(BUILD)/reports/asap7/aludra_dcs/base/scan_chains.txt
+CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+
+.PHONY: check-clock check-vt check-gating check-cells check-scan checks
+check-clock: $(STAMPS)/cts.done
+	for corner in slow fast; do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_clock_tree.tcl RUN_LOG_NAME_STEM=check_clock_$$corner \
+	    CORNERS=$$corner CLOCK_ODB=4_cts.odb CLOCK_SDC=4_cts.sdc SIGNOFF_MODE=func || exit 1; \
+	done
+
+check-vt: $(STAMPS)/final.done
+	$(CHECK_RUN) scripts/check_vt_mix.py $(CHECK_ODB)
+
+check-gating: $(STAMPS)/final.done
+	$(CHECK_RUN) scripts/check_clock_gating.py $(CHECK_ODB)
+
+check-cells: $(STAMPS)/final.done
+	$(CHECK_RUN) scripts/check_cell_count.py $(CHECK_ODB) --limits signoff/aludra_dcs.limits.toml
+
+# Chains are shifted for their longest length and 300 cycles more.
+check-scan: $(STAMPS)/final.done
+	mkdir -p $(SCAN)
+	SCAN_ODB=$(abspath $(CHECK_ODB)) SCAN_NETLIST=$(abspath $(SCAN))/netlist.v \
+	  $(OPENROAD) -no_init -threads 1 -exit scripts/scan_netlist.tcl
+	python3 scripts/scan_shift.py prepare --netlist $(SCAN)/netlist.v --models $(CELL_MODELS) \
+	  --cells $(SCAN)/cells.v --output $(SCAN)/netlist_sim.v
+	iverilog -g2012 -s scan_shift_tb -o $(SCAN)/scan_shift.vvp scripts/scan_shift_tb.sv \
+	  $(SCAN)/netlist_sim.v $(SCAN)/cells.v $(wildcard $(CELL_MODELS)/asap7sc7p5t_*_RVT_*.v) \
+	  $(wildcard rtl/macro_models/*.sv)
+	cd $(SCAN) && vvp -n scan_shift.vvp +cycles=$$(awk 'NR > 1 && $$2 > most {most = $$2} END {print most + 300}' \
+	  $(abspath $(SCAN_CHAINS_REPORT)))
+	python3 scripts/scan_shift.py judge --trace $(SCAN)/scan_shift.trace --chains $(SCAN_CHAINS_REPORT) \
+	  --flops $(SCAN)/netlist_sim.v.flops
+
+checks: check-clock check-vt check-gating check-cells check-scan
 
 # MODEL AND CASES
 .PHONY: cases test test-function test-early signoff fourstate picture

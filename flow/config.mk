@@ -63,7 +63,10 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export DCS_SDC = $(SDC_FILE)
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 10
 
 # ROUTING AND REPORTS
+# Setup and hold are repaired after the tree and again in the ECO round on sign-off's
+# parasitics, so global routing only routes.
+export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_REPORT_METRICS ?= 1

@@ -1,15 +1,19 @@
 # SRAM CLOCK PINS
-# Each SRAM joins the leaf of the register tree, below the net that it left, whose driver
-# stands nearest its clock pin. Its clock then arrives with the registers around it.
+# Each SRAM gets a clock buffer of its own beside its clock pin, fed from the net of the tree
+# that drives the clock gates nearest that pin. Its clock then arrives with the gated clocks,
+# ahead of the registers behind them, which leaves room for the SRAM's 50 ps of input hold.
+# Hung straight on a register leaf, four SRAMs put 190 ps of wire on one net, and an SRAM on
+# the ungated register tree missed hold by 110 ps at FF.
 set block [ord::get_db_block]
 
-proc dcs_clock_leaves {root} {
-  set leaves {}
+# Nets of the buffer tree below root, each with the cells that it clocks.
+proc dcs_tree_nets {root} {
+  set nets {}
   set pending [list $root]
   while {[llength $pending]} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
-    set registers 0
+    set sinks {}
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
@@ -21,12 +25,23 @@ proc dcs_clock_leaves {root} {
             lappend pending [$output getNet]
           }
         }
-      } elseif {[[$inst getMaster] isSequential] && ![string match ICG* [[$inst getMaster] getName]]} {
-        incr registers
+      } else {
+        lappend sinks $inst
       }
     }
-    if {$registers} {
-      lappend leaves $net
+    dict set nets $net $sinks
+  }
+  return $nets
+}
+
+proc dcs_gate_nets {root} {
+  set leaves {}
+  dict for {net sinks} [dcs_tree_nets $root] {
+    foreach inst $sinks {
+      if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend leaves $net
+        break
+      }
     }
   }
   return $leaves
@@ -42,12 +57,23 @@ proc dcs_distance {net x y} {
   return 1e18
 }
 
+proc dcs_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+set sram_index 0
+set clock_buffer [$block findInst clkbuf_0_clk]
 foreach entry $::sram_clocks {
   lassign $entry name root_name
   set pin [[$block findInst $name] findITerm clk]
   lassign [$pin getAvgXY] found x y
   set root [$block findNet $root_name]
-  set leaves [dcs_clock_leaves $root]
+  set leaves [dcs_gate_nets $root]
   if {![llength $leaves]} {
     set leaves [list $root]
   }
@@ -57,9 +83,24 @@ foreach entry $::sram_clocks {
       set best $leaf
     }
   }
-  $pin connect $best
-  utl::info FLW 904 "post_cts: $name clock on [$best getName]"
+  set macro [[$block findInst $name] getBBox]
+  set step [$block getDbUnitsPerMicron]
+  if {$x - [$macro xMin] < [$macro xMax] - $x} {
+    set buffer_x [expr {[$macro xMin] - 3 * $step}]
+  } else {
+    set buffer_x [expr {[$macro xMax] + $step}]
+  }
+  set buffer [odb::dbInst_create $block [$clock_buffer getMaster] clkbuf_sram_[incr sram_index]]
+  $buffer setLocation $buffer_x $y
+  $buffer setPlacementStatus PLACED
+  set sram_net [odb::dbNet_create $block clknet_sram_$sram_index]
+  $sram_net setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $sram_net
+  $pin connect $sram_net
+  utl::info FLW 904 "post_cts: $name clock from [$best getName] through [$buffer getName]"
 }
+global_connect
 
 # REGISTER TREE DELAY CHAIN
 # The tree builder takes the clock gates for macros and puts the ungated registers on a tree of
@@ -75,15 +116,6 @@ proc dcs_late_arrival {pin} {
     return ""
   }
   return [sta::time_sta_ui [$path arrival]]
-}
-
-proc dcs_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
 }
 
 set arrivals {}
@@ -105,10 +137,10 @@ if {$register_tree ne "NULL"} {
   }
 
   set tree_arrivals {}
-  foreach leaf [dcs_clock_leaves $register_tree] {
-    foreach iterm [$leaf getITerms] {
-      set name [string map {\\ {}} [[$iterm getInst] getName]]
-      if {[$iterm isInputSignal] && [dict exists $arrivals $name]} {
+  dict for {net sinks} [dcs_tree_nets $register_tree] {
+    foreach inst $sinks {
+      set name [string map {\\ {}} [$inst getName]]
+      if {[dict exists $arrivals $name]} {
         lappend tree_arrivals [dict get $arrivals $name]
       }
     }
@@ -136,7 +168,17 @@ set ::clock_tree_built 1
 read_sdc $::env(DCS_SDC)
 estimate_parasitics -placement
 report_clock_skew
-repair_timing_helper
+
+# The platform bars every xp cell, the hold buffers (HB*) among them. With BUFx2 alone, hold
+# repair reached its buffer limit (RSZ-0060) at 11,862 buffers with 543 ps of TNS left.
+unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+repair_timing_helper -setup
+
+# Hold repair stops at a tenth of the cell count in buffers and leaves the rest to the ECO
+# round, so that a clock fault shows as a miss rather than as the resizer's limit (RSZ-0060).
+if {[catch {repair_timing_helper -hold -max_buffer_percent 10} message]} {
+  utl::warn FLW 906 "post_cts: hold repair stopped: $message"
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

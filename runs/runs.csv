@@ -3,3 +3,12 @@ synth-c8,synthesis,,,,,,9088,67402 (synthesized),trial synthesis at 8 channels; 
 synth-c4,synthesis,,,,,,6996,50791 (synthesized),trial synthesis at 4 channels; chosen
 place-c4-1,placement,-141.2,-1062.8,,,,8321,50636,ideal clock at SS; worst paths lf_ port logic; SLVT 12.1%
 place-c4-2,placement,2.0,0.0,,,,8518,51788,ideal clock at SS after registering the stream inputs; SLVT 10.3%
+cts-c4-1,clock tree,,,,,,,,SIGSEGV when the hook read the SDC again (set_load on VDD and VSS)
+cts-c4-2,clock tree,3,0,-291,,,,,clk_regs behind 11 delay buffers (+62 ps); SRAMs on one register leaf; stopped in hold repair (10081 endpoints)
+cts-c4-3,clock tree,,,,,,,,hook error on a register pin without an arrival before the first timing update
+cts-c4-4,clock tree,10,0,-258,,,,,2 of 11 delay buffers removed; stopped in hold repair (10090 endpoints)
+cts-c4-5,clock tree,,,-117,,,,,own SRAM clock buffers fed from the register tree; hold repair stalled at -94.6 on SRAM wd_in; stopped
+cts-c4-6,clock tree,10,0,-51,,,,,SRAM buffers fed beside the clock gates; RSZ-0060 at 11862 hold buffers
+cts-c4-7,clock tree,7.8,0,9.8,,,9268,59227,HB cells freed and hold margin 10 ps; 5572 hold buffers; check-clock fails (port registers +45.3 ps SS and +48.6 ps FF); scan shift passes
+grt-c4-1,global route,,,,0,,9268,59227,overflow in 18 gcells of the island after the first pass cleared by extra iteration 9; 654220 um
+route-c4-1,detailed route (stopped),,,,0,20262,9268,59227,stopped in iteration 1 at 27.7 GB; DRC count is the router's after iteration 0 (19 min)
