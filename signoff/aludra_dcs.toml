@@ -1,6 +1,9 @@
 include = "signoff/aludra_dcs.limits.toml"
 design = "design.json"
 
+# The flat block has about 60,000 cells, so every tool gets three times its default time.
+patience = 3
+
 [files]
 synth = "build/flow/results/asap7/aludra_dcs/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/aludra_dcs/base/6_final.odb"

@@ -60,3 +60,24 @@ regenerates `tests/cases` from the model, `make synth`, `floorplan`, `place`, `c
 `final` run the flow stage by stage, and `make check-floorplan` checks the placed design. Stages
 depend on the content of their inputs, so a restored `build/` folder is reused when the sources are
 unchanged. `build/` may be a link to a cache folder.
+
+## Own checks
+
+`signoff` makes the sign-off checks. The project's own scripts cover what it does not measure. Each
+was seen to fail once on a bad input, as the run records say.
+
+| Check | Command | Bad input that made it fail |
+|---|---|---|
+| Floorplan and scan targets (utilization, outline, keep-outs, pin sides, macro orientation, chains, layers) | `make check-floorplan` | utilization target moved to 60% |
+| Four-state reset simulation in Icarus: no output unknown after reset | `make fourstate` | a copy with `ofs_tready` undriven |
+| Clock skew and insertion delay, port registers within 30 ps of the mean at SS and FF | `make check-clock` | the stock tree (+61.7 ps) |
+| SLVT share of cells, at most 32% | `make check-vt` | a copy with 40% of cells swapped to SLVT |
+| Registers behind clock gates | `make check-gating` | a copy with the gates removed |
+| Placed cells against the planned 50,000 | `make check-cells` | a copy with 100,001 extra buffers |
+| Scan shift through all 16 chains on the netlist | `make check-scan` | a copy with one scan input tied low |
+| Model self-test | `make -C model check` | a wrong expected value |
+
+Icarus 13 cannot read some constructs of the RTL directly, so `make fourstate` simulates the Verilog
+that the slang front end of Yosys elaborates from it. The block is one flat level, so sign-off timing
+is already flat and no separate flat timing script exists.
+
