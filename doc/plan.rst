@@ -299,3 +299,46 @@ so that hold repair covers the shift paths as well. There ``scan_en`` gets a mul
 periods for setup and keeps its hold check at the same edge. This holds because ``scan_en`` is a static
 test-mode input that changes only between shift and capture at the 100 MHz shift clock, and both
 sign-off modes time it with the value it has there. The exception never reaches sign-off.
+
+Verification
+------------
+
+The C model in model/ is the reference. Its self-test holds it to hand-worked values (rounding ties of
+both signs, saturation at both ends, shifts 0, 1, 2 and 15, a disparity of -1.0, out-of-frame corners
+and the vertical clamp). Its case generator writes the inputs and expected beats of every bench run into
+tests/cases/.
+
+The testbench tb/aludra_dcs_tb.sv was written from this specification and doc/interface.rst, not from
+the RTL. It compares every ``cor_`` beat with the model in twelve runs:
+
+============== ================================================================================
+Run            What it covers
+============== ================================================================================
+workload       synthetic stereo scene at W = 256 (textured right rows, a disparity step, offsets
+               with breaks), ``rf_`` at exactly the minimum lead of 2W - 64 pixels; gives the rate
+lead_max       ``lf_`` sends only while ``rf_`` is held, so ``rf_`` leads by up to 3W
+stalls (2)     random gaps on every stream and random ``cor_tready``
+conflicts      offsets that put the two lanes on the same banks on most points
+edges          W from 16 to 256, H of 1 to 5, every shift class, disparities 0x7FFF, 0x8000 and
+               0xFFF0, samples on and past every frame edge, vertical offsets past the clamp
+frames         back-to-back frames with W and shift changes, ``rf_`` two rows ahead, a 16 x 260 frame
+heights        H = 17, 18, 19 and 20 back to back at W = 256
+reset_mid      reset of the block alone in mid-frame while the sources keep running
+reset_restart  reset between the three streams' frame starts, then a common restart
+reset_random   random inputs, a reset of minimum length, an access in the first cycle after it
+peak           no conflicts and ``cor_tready`` high: at most 0.5 x C/8 points a cycle
+============== ================================================================================
+
+Every run also asserts that no transfer completes while the logic behind a port is in reset, that
+``tready`` rises no earlier than edge m+3, that ``ofs_tready`` is high at edge m+4, and that a stalled
+``cor_`` beat holds. At four channels the workload gives 0.2499 points a cycle (0.4998 scaled to eight
+channels) and the first result leaves 35 cycles after the first pixel beat (sign-off bench run of the
+RTL of 22 December).
+
+The sign-off tool's function checks run in CI: bench, coverage (100% of lines, 96.5% of branches) and
+mutants (28 of 30 over all modules, 18 of 20 in control logic). The surviving mutants are a width bit
+that legal W never sets, a read-serve term that changes timing only, a row-distance bit that legal
+streams never reach, and a term that adds a one-cycle gap to ``lf_tready`` at a frame end, for which
+the specification gives no rate. The project's own four-state simulation shows no output unknown after
+reset. Gate-level simulation, equivalence and the layout and timing checks run in the full sign-off run
+and are recorded in runs/.
