@@ -104,8 +104,9 @@ global_connect
 
 # REGISTER TREE DELAY CHAIN
 # The tree builder takes the clock gates for macros and puts the ungated registers on a tree of
-# their own (clk_regs) behind a chain of delay buffers, which left those registers about 60 ps
-# after the mean at SS. Buffers come off the end of the chain until its registers sit at the mean.
+# their own (clk_regs) behind a chain of delay buffers, which overshoots. Buffers come off the end
+# of the chain until the port registers on that tree straddle the mean, since the port rule
+# binds them one by one and the chain's other registers have no such limit.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_worst_slack -max
@@ -118,14 +119,35 @@ proc dcs_late_arrival {pin} {
   return [sta::time_sta_ui [$path arrival]]
 }
 
-set arrivals {}
-foreach pin [all_registers -clock_pins] {
-  set master [get_property [get_cells -of_objects $pin] ref_name]
-  set arrival [dcs_late_arrival $pin]
-  if {![string match ICG* $master] && ![string match fakeram* $master] && $arrival ne ""} {
-    dict set arrivals [get_full_name [get_cells -of_objects $pin]] $arrival
+# Late clock arrival of each register against the mean of all registers, and its clock pin.
+proc dcs_register_offsets {} {
+  sta::find_timing
+  set arrivals {}
+  set ::register_clock_pins {}
+  foreach pin [all_registers -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    set arrival [dcs_late_arrival $pin]
+    if {![string match ICG* $master] && ![string match fakeram* $master] && $arrival ne ""} {
+      dict set arrivals [get_full_name $cell] $arrival
+      dict set ::register_clock_pins [get_full_name $cell] $pin
+    }
   }
+  set values [dict values $arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  return [dict map {name arrival} $arrivals {expr {$arrival - $mean}}]
 }
+
+# Port registers, found as the clock check finds them but from the netlist
+set port_inputs [get_ports {rf_* lf_* ofs_* cor_tready rst_n}]
+set port_outputs [get_ports {rf_tready lf_tready ofs_tready cor_tvalid cor_tdata* cor_tlast}]
+set port_registers {}
+foreach cell [concat [get_fanout -from $port_inputs -flat -endpoints_only -only_cells] \
+                     [get_fanin -to $port_outputs -flat -startpoints_only -only_cells]] {
+  dict set port_registers [get_full_name $cell] 1
+}
+
+set offsets [dcs_register_offsets]
 set register_tree [$block findNet clk_regs]
 if {$register_tree ne "NULL"} {
   set chain {}
@@ -136,18 +158,24 @@ if {$register_tree ne "NULL"} {
     set net [[$inst findITerm A] getNet]
   }
 
-  set tree_arrivals {}
+  set tree_offsets {}
+  set port_offsets {}
   dict for {net sinks} [dcs_tree_nets $register_tree] {
     foreach inst $sinks {
       set name [string map {\\ {}} [$inst getName]]
-      if {[dict exists $arrivals $name]} {
-        lappend tree_arrivals [dict get $arrivals $name]
+      if {[dict exists $offsets $name]} {
+        lappend tree_offsets [dict get $offsets $name]
+        if {[dict exists $port_registers $name]} {
+          lappend port_offsets [dict get $offsets $name]
+        }
       }
     }
   }
-  set values [dict values $arrivals]
-  set excess [expr {[tcl::mathop::+ {*}$tree_arrivals] / [llength $tree_arrivals] \
-                    - [tcl::mathop::+ {*}$values] / [llength $values]}]
+  if {[llength $port_offsets]} {
+    set excess [expr {([tcl::mathfunc::max {*}$port_offsets] + [tcl::mathfunc::min {*}$port_offsets]) / 2}]
+  } else {
+    set excess [expr {[tcl::mathop::+ {*}$tree_offsets] / [llength $tree_offsets]}]
+  }
   set trimmed 0
   if {[llength $chain]} {
     set chain_delay [expr {[dcs_late_arrival [get_pins [$tree_driver getName]/A]] \
@@ -155,11 +183,87 @@ if {$register_tree ne "NULL"} {
     set stage [expr {$chain_delay / [llength $chain]}]
     set trimmed [expr {min([llength $chain], max(0, int(round($excess / $stage))))}]
   }
-  utl::info FLW 905 [format "post_cts: clk_regs %d registers %+.1f ps from the mean, %d of %d delay buffers removed" \
-    [llength $tree_arrivals] $excess $trimmed [llength $chain]]
+  utl::info FLW 905 [format "post_cts: clk_regs %d registers, %d on ports centred %+.1f ps from the mean, %d of %d delay buffers removed" \
+    [llength $tree_offsets] [llength $port_offsets] $excess $trimmed [llength $chain]]
   if {$trimmed} {
     remove_buffers {*}[lrange $chain end-[expr {$trimmed - 1}] end]
   }
+}
+
+# EARLY PORT REGISTERS
+# The tree builder balances the clock gates' pins and not the registers behind them, so a gated
+# port tree arrives as a whole up to 30 ps before the mean. On each leaf net, the port registers
+# more than 10 ps early move behind one more clock buffer of their own.
+set early_limit -10.0
+set leaf_buffers 0
+set step [$block getDbUnitsPerMicron]
+for {set round 1} {$round <= 2} {incr round} {
+  estimate_parasitics -placement
+  set offsets [dcs_register_offsets]
+  set early {}
+  dict for {name offset} $offsets {
+    if {$offset < $early_limit && [dict exists $port_registers $name]} {
+      set pin [dict get $::register_clock_pins $name]
+      dict lappend early [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+  if {![dict size $early]} {
+    break
+  }
+  dict for {net_name pins} $early {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+      set x [expr {$x + $pin_x}]
+      set y [expr {$y + $pin_y}]
+    }
+    set location [list [expr {$x / [llength $pins] / $step}] [expr {$y / [llength $pins] / $step}]]
+    insert_buffer -buffer_cell [[$clock_buffer getMaster] getName] -load_pins $pins -location $location \
+      -buffer_name clkbuf_port -net_name clknet_port
+    [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
+    incr leaf_buffers
+  }
+  utl::info FLW 907 "post_cts: round $round, [dict size $early] leaf nets with early port registers buffered"
+}
+utl::info FLW 908 "post_cts: $leaf_buffers clock buffers before early port registers"
+
+# LATE PORT REGISTERS
+# A port register placed far from its gated tree takes the wire's delay on top of its leaf's
+# (43 ps for a stream's user bit 100 um from its tree). It moves to the net ahead of its leaf
+# buffer, and back if that leaves it no nearer the mean. The move loads that net and delays
+# every leaf below it, so only registers with more than 20 ps of leaf wire move.
+set late_limit 15.0
+set wire_limit 20.0
+estimate_parasitics -placement
+set offsets [dcs_register_offsets]
+dict for {name offset} $offsets {
+  if {$offset <= $late_limit || ![dict exists $port_registers $name]} {
+    continue
+  }
+  set pin [dict get $::register_clock_pins $name]
+  set iterm [sta::sta_to_db_pin $pin]
+  set leaf [$iterm getNet]
+  set driver [dcs_driver $leaf]
+  if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set wire [expr {[dcs_late_arrival $pin] - [dcs_late_arrival [get_pins [$driver getName]/Y]]}]
+  if {$wire <= $wire_limit} {
+    continue
+  }
+  $iterm disconnect
+  $iterm connect [[$driver findITerm A] getNet]
+  estimate_parasitics -placement
+  set moved [dict get [dcs_register_offsets] $name]
+  if {abs($moved) >= abs($offset)} {
+    $iterm disconnect
+    $iterm connect $leaf
+    estimate_parasitics -placement
+    set moved $offset
+  }
+  utl::info FLW 909 [format "post_cts: %s %+.1f ps from the mean with %.1f ps of leaf wire, now %+.1f" \
+    $name $offset $wire $moved]
 }
 
 # TIMING WITH THE BUILT TREE

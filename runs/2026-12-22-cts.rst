@@ -109,3 +109,96 @@ while the port rule takes each register's own midpoint, and the worst port regis
 far leaves of ``clk_regs``. The SRAMs arrive 44 to 102 ps before the register mean at SS. Both
 are open: the trim should aim at the worst port register, and the gated trees (294 to 419 ps)
 need balancing before the rule can pass.
+
+Port registers against the mean (cts-c4-8 to cts-c4-12)
+-------------------------------------------------------
+
+These runs start from the build's current placement, which has 11,684 registers, 461 of them on
+port paths (969 in cts-c4-7). cts-c4-8 to cts-c4-10 and cts-c4-12 build the tree and run the
+post-CTS hook up to the second SDC read, without timing repair, and
+``scripts/check_clock_tree.tcl`` then measured each result at SS and at FF. cts-c4-11 is the
+whole stage on 4 threads.
+
+With the hooks of cts-c4-7, this placement passes the port rule, but with 4.1 ps to spare at SS
+and 1.4 ps at FF (cts-c4-8, the same figures as the build's own ``4_cts.odb``)::
+
+    registers 11684, insertion delay mean 384.8 ps, least 328.8, most 452.9, skew 124.0 ps
+    pass  port registers: 461, worst +25.9 ps from the mean at u_left_ingress.port_user$_DFF_P_, limit 30 ps
+    registers 11684, insertion delay mean 229.2 ps, least 195.1, most 277.9, skew 82.8 ps
+    pass  port registers: 461, worst -28.6 ps from the mean at u_left_ingress.port_data[15]$_DFF_P_, limit 30 ps
+
+Sorting the port registers by the net that clocks them shows the cause. Behind one clock gate
+the registers of a leaf net lie within 2 to 4 ps of each other, but each gated port tree arrives
+as a whole, early or late:
+
+=============================== ===== ================ ================
+Port registers (cts-c4-8)       Count SS, ps from mean FF, ps from mean
+=============================== ===== ================ ================
+``u_left_ingress`` port clock   128   -23.2 to -13.3   -28.6 to -22.3
+``u_left_ingress.port_user``    1     +25.9            +15.6
+``u_offset_ingress`` port clock 129   -22.9 to -16.0   -18.4 to -12.8
+``u_row_writer`` port clock     129   +9.0 to +20.0    -2.0 to +9.1
+``u_result_merge`` output clock 65    +20.8 to +22.0   +12.2 to +13.3
+ungated (``clk_regs``)          9     -5.3 to +13.2    +0.6 to +16.7
+=============================== ===== ================ ================
+
+The tree builder balances the clock pins of the gates, which it takes for macros, and not the
+registers behind them, so the depth and wire of each gated tree show up whole at its registers.
+The two ingress port trees come about 20 ps early at SS and the left one 26 ps early at FF. The
+one outlier, ``port_user`` of the left ingress, is placed in the island about 100 um east of its
+gate's tree, and its leaf wire adds 43 ps. The delay chain of ``clk_regs`` is not the problem on
+this placement: its port registers sit between -5 and +13 ps.
+
+The post-CTS hook now does three things after the SRAM clocks:
+
+- The delay chain of ``clk_regs`` is trimmed so that the port registers on that tree straddle the
+  mean, rather than by the mean of the whole tree. Here both rules remove 2 of 14 buffers.
+- On each leaf net, the port registers more than 10 ps before the mean (late arrival at SS) move
+  behind one new ``BUFx12f`` at their centroid (``insert_buffer -load_pins``), in up to two
+  rounds. This took 33 buffers and moved the two ingress trees by about 17 ps at SS and 10 ps at FF.
+- A port register more than 15 ps after the mean, with more than 20 ps of wire after its leaf
+  buffer, moves onto the net ahead of that buffer, and back if that leaves it no nearer the mean.
+  Only ``port_user`` qualified::
+
+    [INFO FLW-0909] post_cts: u_left_ingress.port_user$_DFF_P_ +25.8 ps from the mean with 42.8 ps of leaf wire, now +4.8
+
+In cts-c4-10 the wire limit was 10 ps, and four registers of the row writer (10 to 12 ps of leaf
+wire) moved as well. The load they put on the net ahead of their leaf made the rest of that tree
+3 to 5 ps later, and the worst at SS only fell to +24.7 ps, so the limit is 20 ps.
+
+=========== =============================================== ============== ============== ========= ========
+Run         Change                                          SS, ps         FF, ps         Setup WNS Hold
+=========== =============================================== ============== ============== ========= ========
+cts-c4-8    hooks of cts-c4-7, no repair                    -23.2 to +25.9 -28.6 to +16.7 n/a       n/a
+cts-c4-9    chain trimmed by its port registers, early      -6.1 to +25.7  -18.2 to +16.4 n/a       n/a
+            port registers behind their own buffers
+cts-c4-10   late outliers up one level, 10 ps wire limit    -8.1 to +24.7  -15.9 to +16.4 n/a       n/a
+cts-c4-11   as cts-c4-10 with a 20 ps wire limit, whole     -6.2 to +21.5  -15.8 to +16.4 -34.3 ps  +4.5 ps
+            stage
+=========== =============================================== ============== ============== ========= ========
+
+The ranges are those of the 461 port registers around the mean at each corner, with parasitics
+estimated from placement. ``make check-clock`` on cts-c4-11 reads::
+
+    slow corner, parasitics estimated from placement
+    registers 11684, insertion delay mean 385.3 ps, least 328.7, most 452.9, skew 124.1 ps
+    pass  port registers: 461, worst +21.5 ps from the mean at u_result_merge.cor_tdata[5]$_SDFF_PP0_, limit 30 ps
+    fast corner, parasitics estimated from placement
+    registers 11684, insertion delay mean 229.5 ps, least 195.1, most 277.9, skew 82.8 ps
+    pass  port registers: 461, worst +16.4 ps from the mean at u_offset_ingress.port_valid$_SDFF_PP0_, limit 30 ps
+
+After repair, cts-c4-11 has the same worst slacks as the build's tree from the old hooks: -34.3 ps
+of setup and +4.5 ps of hold over both corners, with 120 setup and 33 hold buffers. Hold repair
+again stops short of its 10 ps margin (RSZ-0064). The stage took 15 min 17 s on 4 threads, of
+which 11 min were setup repair. The new steps of the hook take about a minute.
+
+Not done or still open:
+
+- Of the tree builder's own options, only ``-balance_levels`` was tried (cts-c4-12, with the hooks
+  of cts-c4-7 and no repair). It gave the same tree as cts-c4-8, to the tenth of a picosecond at
+  both corners. Sink clustering sizes and buffer distance were not tried. The registers still span
+  124 ps of insertion delay at SS, and only the port registers are brought to the mean.
+- The SRAMs still arrive 1 to 128 ps before the mean at SS (bank 3 the earliest). The port rule
+  does not cover them, and their early clock is what leaves room for their input hold.
+- The result merge's outputs (+21.5 ps at SS) are now the worst. No figure here rests on extracted
+  parasitics, and the routed tree has not been checked.

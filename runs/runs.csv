@@ -12,3 +12,8 @@ cts-c4-6,clock tree,10,0,-51,,,,,SRAM buffers fed beside the clock gates; RSZ-00
 cts-c4-7,clock tree,7.8,0,9.8,,,9268,59227,HB cells freed and hold margin 10 ps; 5572 hold buffers; check-clock fails (port registers +45.3 ps SS and +48.6 ps FF); scan shift passes
 grt-c4-1,global route,,,,0,,9268,59227,overflow in 18 gcells of the island after the first pass cleared by extra iteration 9; 654220 um
 route-c4-1,detailed route (stopped),,,,0,20262,9268,59227,stopped in iteration 1 at 27.7 GB; DRC count is the router's after iteration 0 (19 min)
+cts-c4-8,clock tree (no repair),,,,,,,,hooks of cts-c4-7 on the current placement (461 port registers); check-clock passes by 4.1 ps at SS (+25.9) and 1.4 ps at FF (-28.6)
+cts-c4-9,clock tree (no repair),,,,,,,,delay chain trimmed by its port registers; early port registers behind 33 own leaf buffers; port registers -6.1 to +25.7 ps SS and -18.2 to +16.4 ps FF
+cts-c4-10,clock tree (no repair),,,,,,,,late port registers with over 10 ps of leaf wire moved up one level; row writer tree 3 to 5 ps later; -8.1 to +24.7 ps SS and -15.9 to +16.4 ps FF
+cts-c4-11,clock tree,-34.3,-94.1,4.5,,,9735,61242,as cts-c4-10 with a 20 ps wire limit (port_user only); check-clock passes at +21.5 ps SS and +16.4 ps FF; TNS from setup repair; cells without taps and macros; 15 min 17 s on 4 threads
+cts-c4-12,clock tree (no repair),,,,,,,,-balance_levels with the hooks of cts-c4-7; same tree and port figures as cts-c4-8 (+25.9 ps SS and -28.6 ps FF)
