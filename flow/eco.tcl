@@ -74,6 +74,22 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Nets named in the router's remaining markers are routed again as well.
+set drc_report [file join $::env(REPORTS_DIR) 5_route_drc.rpt]
+if {[file exists $drc_report]} {
+  set report [open $drc_report]
+  foreach name [regexp -all -inline {net:(\S+)} [read $report]] {
+    if {[string match net:* $name]} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+  close $report
+}
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

@@ -17,3 +17,8 @@ cts-c4-9,clock tree (no repair),,,,,,,,delay chain trimmed by its port registers
 cts-c4-10,clock tree (no repair),,,,,,,,late port registers with over 10 ps of leaf wire moved up one level; row writer tree 3 to 5 ps later; -8.1 to +24.7 ps SS and -15.9 to +16.4 ps FF
 cts-c4-11,clock tree,-34.3,-94.1,4.5,,,9735,61242,as cts-c4-10 with a 20 ps wire limit (port_user only); check-clock passes at +21.5 ps SS and +16.4 ps FF; TNS from setup repair; cells without taps and macros; 15 min 17 s on 4 threads
 cts-c4-12,clock tree (no repair),,,,,,,,-balance_levels with the hooks of cts-c4-7; same tree and port figures as cts-c4-8 (+25.9 ps SS and -28.6 ps FF)
+place-c4-3,placement,2.5,0.0,,,,8467,51476,RTL with the merge reset; ideal clock at SS; SLVT 10.1%; CI's placement gives the same netlist
+cts-c4-3,clock tree,-34.3,-94.1,4.5,,,,,on place-c4-3 with post_cts.tcl before cts-c4-11 (port registers +25.9 ps SS and -28.6 ps FF per cts-c4-8); estimated parasitics; 12.7 min on 4 threads
+grt-c4-3,global route,,,,0,,,,652161 um; 5.0 min on 6 threads
+route-c4-3,detailed route,,,,0,1,,,one M2 spacing marker between net _01680_ and bank 4; 92 min on 6 threads; peak 29.8 GB
+final-c4-3,GDS,,,,0,1,,,final report skipped (SKIP_REPORT_METRICS); GDS merged; figures from the sign-off run signoff-1

@@ -7,7 +7,7 @@ interpolates them bilinearly and correlates the result with the pixel's left fea
 groups of four channels. It is one flat ASAP7 block at 1.0 GHz with ten SRAM macros in a 4:1 outline,
 built with OpenROAD-flow-scripts.
 
-![Placed Aludra-DCS (run place-c4-1): eight banks along the north edge around the central island, left queue south-west, offset queue north-east](doc/layout.png)
+![Routed and filled Aludra-DCS (run final-c4-3): eight banks along the north edge around the central island, left queue south-west, offset queue north-east](doc/layout.png)
 
 **Status: not signed off.** The design has been synthesized and placed. Clock tree, routing and the
 full sign-off run are the next work; the open items are in `signoff/pending`.
