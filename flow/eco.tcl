@@ -10,6 +10,10 @@ read_sdc $::env(DCS_SDC)
 set spef_found 0
 foreach corner $::env(CORNERS) {
   set spef [file join $::env(ECO_PARASITICS) $corner.spef]
+  # Sign-off names its corners after the kit's libraries.
+  if {![file exists $spef]} {
+    set spef [file join $::env(ECO_PARASITICS) [dict get {slow SS fast FF} $corner].spef]
+  }
   if {[file exists $spef]} {
     read_spef -corner $corner $spef
     incr spef_found
@@ -26,6 +30,7 @@ report_worst_slack -min
 report_tns
 
 # REPAIR
+# Slew and capacitance first: sign-off found long transitions on the clock gates' enables.
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -34,6 +39,7 @@ remove_fillers
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+repair_design -verbose
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 # A round adds at most 2% of the cells in hold buffers, so that the channels take them without
 # moving the routed neighbours.

@@ -22,3 +22,4 @@ cts-c4-3,clock tree,-34.3,-94.1,4.5,,,,,on place-c4-3 with post_cts.tcl before c
 grt-c4-3,global route,,,,0,,,,652161 um; 5.0 min on 6 threads
 route-c4-3,detailed route,,,,0,1,,,one M2 spacing marker between net _01680_ and bank 4; 92 min on 6 threads; peak 29.8 GB
 final-c4-3,GDS,,,,0,1,,,final report skipped (SKIP_REPORT_METRICS); GDS merged; figures from the sign-off run signoff-1
+signoff-1,sign-off,-67.8,-3715,-39.1,0,1,9548,61244,full signoff run on final-c4-3: FAIL on slack, clocks (skew 65 ps; slew 149 ps), electrical, ir (4.62%), routing (1 marker); DRC 0, LVS pass

@@ -9,21 +9,26 @@ built with OpenROAD-flow-scripts.
 
 ![Routed and filled Aludra-DCS (run final-c4-3): eight banks along the north edge around the central island, left queue south-west, offset queue north-east](doc/layout.png)
 
-**Status: not signed off.** The design has been synthesized and placed. Clock tree, routing and the
-full sign-off run are the next work; the open items are in `signoff/pending`.
+**Status: not signed off.** The block has been taken to GDS once (run final-c4-3) and through the
+full sign-off run (signoff-1), which gives SIGNOFF FAIL: setup, hold, clock skew and slew, port slew,
+static IR drop and one routing marker are open, as `signoff/pending` lists with their figures. The
+RTL is not frozen yet.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS, 0.63 V, 100 C | WNS +2 ps placed, ideal clock | place-c4-2 |
-| Placed cells | about 50,000 | 51,788 | place-c4-2 |
+| Clock, setup | 1.0 GHz at SS, 0.63 V, 100 C, 30 ps uncertainty | WNS -67.8 ps (120 endpoints) | signoff-1 |
+| Hold | met at SS, TT and FF, 8 ps uncertainty | -39.1 ps at FF (137 endpoints) | signoff-1 |
+| Port-register clock skew | within 50 ps of the mean (sign-off) | 65.0 ps | signoff-1 |
+| Placed cells | about 50,000 | 61,244 routed, 51,476 placed before the tree | signoff-1, place-c4-3 |
 | Channels per cycle | 4 to 16, nearest 50,000 cells | 4 | synth-c4 |
-| Sustained throughput, scaled to 8 channels | at least 0.4 points a cycle | 0.50 (0.25 at 4 channels) | bench workload |
-| Outline | 4:1, 46% starting utilization | 435.5 x 108.8 um die, 46% | place-c4-1 |
-| SLVT share | at most 32% of cells | 10.3% | place-c4-2 |
-| Hold | met at FF | not yet measured | |
-| Static IR drop | 2% per rail | not yet measured | |
+| Sustained throughput, scaled to 8 channels | at least 0.4 points a cycle | 0.50 (0.25 at 4 channels) | signoff-1 bench |
+| Outline | 4:1, 46% starting utilization | 435.9 x 109.1 um die, 46.4% at floorplan | signoff-1, place-c4-3 |
+| SLVT share | at most 32% of cells | 10.1% placed | place-c4-3 |
+| Static IR drop | 2% per rail | 4.28% VDD, 4.62% VSS | signoff-1 |
+| Power on the workload | (estimate) | 74.6 mW, 58.0 mW of it SRAM estimates | signoff-1 |
+| DRC, LVS | kit deck clean, every pin traced | 0 and 0 (1 router marker) | signoff-1 |
 
 Each run is described in `runs/`, with the table of all runs in `runs/runs.csv`.
 
