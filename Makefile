@@ -191,3 +191,14 @@ picture:
 # slang front end elaborates (tests/fourstate/run.sh).
 fourstate:
 	$(MAKE) -C tests/fourstate fourstate-slang
+
+# SIGN-OFF
+# From a clean checkout: the flow to GDS, sign-off's extraction of the routed block, the ECO round
+# on those parasitics, the hand-off views, the whole sign-off run on the ECO's layout, and the
+# project's own checks.
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) --only parasitics -j $(NUM_CORES) --out build/signoff/parasitics
+	$(MAKE) eco ECO_PARASITICS=build/signoff/parasitics/parasitics
+	$(MAKE) views
+	signoff run $(SIGNOFF_CONFIG) -D variant=eco -j $(NUM_CORES)
+	$(MAKE) checks fourstate check-floorplan CHECK_ODB=$(BUILD)/results/asap7/aludra_dcs/eco/6_final.odb

@@ -4,10 +4,14 @@ design = "design.json"
 # The flat block has about 60,000 cells, so every tool gets three times its default time.
 patience = 3
 
+# The flow variant whose layout is judged: base after the route, eco after the ECO round
+[vars]
+variant = "base"
+
 [files]
 synth = "build/flow/results/asap7/aludra_dcs/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/aludra_dcs/base/6_final.odb"
-gds = "build/flow/results/asap7/aludra_dcs/base/6_final.gds"
+odb = "build/flow/results/asap7/aludra_dcs/$variant/6_final.odb"
+gds = "build/flow/results/asap7/aludra_dcs/$variant/6_final.gds"
 
 # MACROS
 [[macro]]
