@@ -61,3 +61,23 @@ Diagnosis
 
 The macro power is an estimate: the SRAMs have typical Liberty only, and sign-off adds the
 specification's per-macro figures.
+
+Worst paths by mode and corner
+------------------------------
+
+======= ====== ======= ========== ======================================================================
+Mode    Corner Check   Slack      Path
+======= ====== ======= ========== ======================================================================
+func    SS     setup   -67.8 ps   ``u_lane_a.subcycle[1]`` to ``u_lane_a.stage1_top[11]``
+func    SS     hold    -22.0 ps   ``u_lane_a.stage1_chunk[2]`` to ``g_bank[2].u_bank.read_data[13]/SI``
+func    FF     setup   +270.8 ps  ``lf_tvalid`` to ``u_left_ingress.lf_tready``
+func    FF     hold    -39.1 ps   ``u_lane_a.stage1_chunk[1]`` to ``u_lane_a.stage2_chunk[1]``
+shift   SS     setup   +5,469.7 ps ``lf_tvalid`` to ``u_left_ingress.lf_tready``
+shift   SS     hold    -22.0 ps   as func SS
+shift   FF     setup   +5,670.8 ps as func FF
+shift   FF     hold    -39.1 ps   as func FF
+======= ====== ======= ========== ======================================================================
+
+Global routing of the same database (grt-c4-3) had no overflow on any layer, with 652,161 um of wire
+and M6 the busiest layer at 25.3%. The router's DRC left the one marker above. The kit deck (drc)
+found no marker beyond the stock ones (35,841 stock markers counted), and lvs traced every pin.
