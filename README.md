@@ -62,7 +62,12 @@ The test command, which CI runs, is:
 It runs the function checks of `signoff` (lock, design, bench, coverage, mutants), the flow through placement,
 `signoff --early` on the placed database and the floorplan check. Other targets: `make cases`
 regenerates `tests/cases` from the model, `make synth`, `floorplan`, `place`, `cts`, `route` and
-`final` run the flow stage by stage, and `make check-floorplan` checks the placed design. Stages
+`final` run the flow stage by stage, `make eco` runs the ECO round on the routed database,
+`make views` writes the hand-off views (GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC) into
+`build/views/`, and `make check-floorplan` checks the placed design. `make signoff` rebuilds every
+stage, runs the ECO round on sign-off's own parasitics, writes the views, runs the whole `signoff` and
+the own checks; it takes hours and runs outside CI. It has not yet run end to end, and the views have
+not yet been written from a routed database. Stages
 depend on the content of their inputs, so a restored `build/` folder is reused when the sources are
 unchanged. `build/` may be a link to a cache folder.
 
