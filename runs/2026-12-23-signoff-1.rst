@@ -81,3 +81,21 @@ shift   FF     hold    -39.1 ps   as func FF
 Global routing of the same database (grt-c4-3) had no overflow on any layer, with 652,161 um of wire
 and M6 the busiest layer at 25.3%. The router's DRC left the one marker above. The kit deck (drc)
 found no marker beyond the stock ones (35,841 stock markers counted), and lvs traced every pin.
+
+ECO round (eco-c4-3, stopped)
+-----------------------------
+
+flow/eco.tcl ran on final-c4-3 with signoff-1's own SPEF. Its timing before repair matched sign-off's
+exactly (-67.82 ps setup, -39.10 ps hold), and before rerouting it reached::
+
+    [INFO RSZ-0038] Inserted 45 buffers in 38 nets.
+        final |       0 |     655 |        2 |     22 |   150 |    +0.0% |  -11.390 |      -26.0 |      -15.8 |      5 | u_lane_a.stage1_top\[11\]$_DFF_P_/D
+        final |       0 |     634 |            0 |    +0.3% |  10.002 |   0.000 | g_bank[4].u_bank.staged_data[42]$_DFF_P_/SI
+    [INFO FLW-0912] eco: 2738 nets rerouted
+
+The resizer swapped 551 cells to a faster threshold and upsized 104. Its detailed route replaces the
+wires of 2,738 nets, which takes about as long as the first route: 4,225 markers after iteration 0 and
+744 after iteration 1, at about 25 minutes an iteration on 6 threads. The run was stopped in
+iteration 2 for the end of the session, so it gave no routed database. The next round should keep the
+threshold swaps, which need no new routing, out of the set of touched nets, so that only the new
+buffers and resized cells are rerouted.
