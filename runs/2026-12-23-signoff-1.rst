@@ -82,8 +82,8 @@ Global routing of the same database (grt-c4-3) had no overflow on any layer, wit
 and M6 the busiest layer at 25.3%. The router's DRC left the one marker above. The kit deck (drc)
 found no marker beyond the stock ones (35,841 stock markers counted), and lvs traced every pin.
 
-ECO round (eco-c4-3, stopped)
------------------------------
+ECO round (eco-c4-3, failed)
+----------------------------
 
 flow/eco.tcl ran on final-c4-3 with signoff-1's own SPEF. Its timing before repair matched sign-off's
 exactly (-67.82 ps setup, -39.10 ps hold), and before rerouting it reached::
@@ -95,7 +95,12 @@ exactly (-67.82 ps setup, -39.10 ps hold), and before rerouting it reached::
 
 The resizer swapped 551 cells to a faster threshold and upsized 104. Its detailed route replaces the
 wires of 2,738 nets, which takes about as long as the first route: 4,225 markers after iteration 0 and
-744 after iteration 1, at about 25 minutes an iteration on 6 threads. The run was stopped in
-iteration 2 for the end of the session, so it gave no routed database. The next round should keep the
-threshold swaps, which need no new routing, out of the set of touched nets, so that only the new
-buffers and resized cells are rerouted.
+744 after iteration 1, at about 25 minutes an iteration on 6 threads. In iteration 2 the router
+stopped on a pin that it could not reach, so the round gave no routed database::
+
+    [ERROR DRT-1231] Pin u_offset_ingress.g_word\[1\].word\[33\]$_DFF_P_/SI does not have access point
+    Error: eco.tcl, 110 DRT-1231
+
+The next round should keep the threshold swaps, which need no new routing, out of the set of touched
+nets, so that only the new buffers and resized cells are rerouted, and it should destroy the wires of
+the nets on a pin that DRT-1231 names and route again, as the tool notes for this failure advise.

@@ -23,4 +23,4 @@ grt-c4-3,global route,,,,0,,,,652161 um; 5.0 min on 6 threads
 route-c4-3,detailed route,,,,0,1,,,one M2 spacing marker between net _01680_ and bank 4; 92 min on 6 threads; peak 29.8 GB
 final-c4-3,GDS,,,,0,1,,,final report skipped (SKIP_REPORT_METRICS); GDS merged; figures from the sign-off run signoff-1
 signoff-1,sign-off,-67.8,-3715,-39.1,0,1,9548,61244,full signoff run on final-c4-3: FAIL on slack, clocks (skew 65 ps; slew 149 ps), electrical, ir (4.62%), routing (1 marker); DRC 0, LVS pass
-eco-c4-3,ECO (stopped),-11.4,-26.0,10.0,,744,,,ECO round on final-c4-3 with signoff-1's SPEF: repair_design 45 buffers on 38 slew nets; setup -67.8 to -11.4 ps and hold -39.1 to +10.0 ps before routing (parasitics of the unchanged nets); 2738 nets rerouted; detailed route at 744 markers after iteration 1 (4225 after iteration 0) when stopped for the session's end
+eco-c4-3,ECO (failed),-11.4,-26.0,10.0,,744,,,ECO round on final-c4-3 with signoff-1's SPEF: repair_design 45 buffers on 38 slew nets; setup -67.8 to -11.4 ps and hold -39.1 to +10.0 ps before routing (parasitics of the unchanged nets); 2738 nets rerouted; detailed route at 744 markers after iteration 1 (4225 after iteration 0) then DRT-1231 (no access point on u_offset_ingress.g_word[1].word[33]/SI) ended the run in iteration 2
