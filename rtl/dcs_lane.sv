@@ -196,20 +196,51 @@ module dcs_lane
   logic [C-1:0][11:0] bottom_next;
   logic [3:0][8*C-1:0] head_channels;
 
-  logic [SLOTS-1:0][SUBCYCLES-1:0] head_select;
+  // HEAD SELECT
+  // The head position (read_slot, subcycle) steps by one in slot-major order on each issue and
+  // wraps after the last subcycle of the last slot, so its decode is a one-hot ring that rotates
+  // on issue. The ring is held in registers, one copy for each corner word, so that L1 starts at
+  // a register with 8 * C loads rather than at a decoder of the counters with 32 * C loads.
+  // An assertion below holds each copy to the decode of read_slot and subcycle in every cycle.
+  localparam int POSITIONS = SLOTS * SUBCYCLES;
 
-  // Slot and channel selection form one AND-OR level, because L1 is the longest lane stage.
-  always_comb begin
-    head_select = '0;
-    head_select[read_slot][subcycle] = 1'b1;
+  (* keep *) logic [3:0][POSITIONS-1:0] select_ring;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      if (rst) begin
+        select_ring[i] <= POSITIONS'(1);
+      end else if (issue) begin
+        select_ring[i] <= {select_ring[i][POSITIONS-2:0], select_ring[i][POSITIONS-1]};
+      end
+    end
   end
 
+  // The check starts after the first reset; the register feeds only the assertion, so synthesis
+  // leaves it out.
+  logic select_checked;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      select_checked <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && select_checked) begin
+      for (int i = 0; i < 4; i++) begin
+        assert (select_ring[i] == POSITIONS'(1) << (int'(read_slot) * SUBCYCLES + int'(subcycle)));
+      end
+    end
+  end
+
+  // Slot and channel selection form one AND-OR level, because L1 is the longest lane stage.
   always_comb begin
     head_channels = '0;
     for (int s = 0; s < SLOTS; s++) begin
       for (int j = 0; j < SUBCYCLES; j++) begin
         for (int i = 0; i < 4; i++) begin
-          head_channels[i] |= {8 * C{head_select[s][j]}} & slot[s].corner[i][8 * C * j +: 8 * C];
+          head_channels[i] |= {8 * C{select_ring[i][s * SUBCYCLES + j]}} & slot[s].corner[i][8 * C * j +: 8 * C];
         end
       end
     end
