@@ -47,12 +47,19 @@ if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buff
   utl::warn FLW 913 "eco: hold repair stopped: $message"
 }
 
-# Unchanged cells are locked around legalization, so that only new and resized cells move.
+# The threshold flavours of a cell share one layout, so a swap between them changes no pin.
+proc dcs_footprint {master} {
+  regsub {_ASAP7_75t_(SL|L|R)$} $master {} footprint
+  return $footprint
+}
+
+# Unchanged cells and threshold swaps are locked around legalization, so that only new and
+# resized cells move.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] && \
-      [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      [dcs_footprint [lindex [dict get $before $name] 0]] eq [dcs_footprint [[$inst getMaster] getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -64,14 +71,20 @@ foreach inst $locked {
 check_placement -verbose
 
 # TOUCHED NETS
-# A net whose pins changed master, moved or are new loses its wires, so that the router
-# connects it afresh.
+# A net whose pins changed footprint, moved or are new loses its wires, so that the router
+# connects it afresh. Threshold swaps keep their wires.
 set touched {}
+set swaps 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && \
-      [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master location
+    if {$location eq [$inst getLocation] && [dcs_footprint $master] eq [dcs_footprint [[$inst getMaster] getName]]} {
+      if {$master ne [[$inst getMaster] getName]} {
+        incr swaps
+      }
+      continue
+    }
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -101,13 +114,42 @@ dict for {name net} $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
-utl::info FLW 912 "eco: [dict size $touched] nets rerouted"
+utl::info FLW 912 "eco: [dict size $touched] nets rerouted, $swaps threshold swaps keep their wires"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
 # ROUTING AND FILL
+# The router can stop on a pin that has lost its access point (DRT-1231), also on nets that
+# the round did not touch. The wires of those pins' nets are then destroyed as well and the
+# route starts again, up to three times.
 set_propagated_clock [all_clocks]
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+for {set attempt 1} {1} {incr attempt} {
+  set route_log [file join $::env(REPORTS_DIR) eco_route_$attempt.log]
+  set failed [catch {tee -file $route_log {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)}} message]
+  if {!$failed} {
+    break
+  }
+  set report [open $route_log]
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $report]]
+  close $report
+  if {$attempt == 3 || ![llength $pins]} {
+    utl::error FLW 914 "eco: detailed route failed in attempt $attempt: $message"
+  }
+  global_route -start_incremental
+  foreach {match pin_name} $pins {
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      utl::error FLW 916 "eco: no instance for pin $pin_name"
+    }
+    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+    utl::info FLW 915 "eco: attempt $attempt stopped on $pin_name, net [$net getName] rerouted"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_$attempt.rpt
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
