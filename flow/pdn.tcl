@@ -11,7 +11,9 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.16
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.16
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 21.6 -offset 5.4
+# M7 pairs every 10.8 um: at 21.6 um the offset queue in the north-east corner had no M7 strap
+# over it and was fed through the M6 straps alone (4.28% VDD and 4.62% VSS drop in signoff-1).
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 10.8 -offset 5.4
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 16.2 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 32.4 -offset 8.0
 add_pdn_connect -grid core -layers {M1 M2}
@@ -25,9 +27,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM GRID
 # The SRAM supply pins are M4 rails across each macro. M5 straps over every macro join
-# them to the core grid's M6.
+# them to the core grid's M6. On the signoff-1 database with its power map, straps of 0.12 um
+# every 5.4 um left 1.99% of drop at the offset queue; 0.216 um every 2.7 um left 1.42%
+# (VDD) and 1.32% (VSS), with the cells' own worst at 1.31% (runs/2026-12-23-grid.rst).
 define_pdn_grid -name srams -macro -voltage_domains CORE \
   -cells {fakeram_256x128 fakeram7_64x256 fakeram7_128x64} -halo {1.0 1.0 1.0 1.0}
-add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.08
+add_pdn_stripe -grid srams -layer M5 -width 0.216 -spacing 0.096 -pitch 2.7 -offset 1.08
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}

@@ -24,3 +24,7 @@ route-c4-3,detailed route,,,,0,1,,,one M2 spacing marker between net _01680_ and
 final-c4-3,GDS,,,,0,1,,,final report skipped (SKIP_REPORT_METRICS); GDS merged; figures from the sign-off run signoff-1
 signoff-1,sign-off,-67.8,-3715,-39.1,0,1,9548,61244,full signoff run on final-c4-3: FAIL on slack, clocks (skew 65 ps; slew 149 ps), electrical, ir (4.62%), routing (1 marker); DRC 0, LVS pass
 eco-c4-3,ECO (failed),-11.4,-26.0,10.0,,744,,,ECO round on final-c4-3 with signoff-1's SPEF: repair_design 45 buffers on 38 slew nets; setup -67.8 to -11.4 ps and hold -39.1 to +10.0 ps before routing (parasitics of the unchanged nets); 2738 nets rerouted; detailed route at 744 markers after iteration 1 (4225 after iteration 0) then DRT-1231 (no access point on u_offset_ingress.g_word[1].word[33]/SI) ended the run in iteration 2
+grid-base,IR analysis,,,,,,,,committed grid rebuilt on final-c4-3 with signoff-1's power map: 4.28% VDD and 4.62% VSS (as signoff-1)
+grid-a,IR analysis,,,,,,,,M7 pairs every 10.8 um: 1.99% VDD and 1.98% VSS
+grid-b,IR analysis,,,,,,,,as grid-a with SRAM M5 straps every 2.7 um: 1.59% VDD and 1.48% VSS
+grid-e,IR analysis,,,,,,,,as grid-a with SRAM M5 straps 0.216 um every 2.7 um: 1.42% VDD and 1.32% VSS; now in flow/pdn.tcl
