@@ -58,15 +58,21 @@ export SCAN_CHAINS = 16
 
 # CLOCK TREE
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+# Clustered by the buffer's load limit alone, leaves spanned up to 37 x 32 um with 15 registers,
+# and their routed wire gave up to 149 ps of clock slew at TT against the limit of 60 (signoff-1).
+export CTS_CLUSTER_SIZE = 12
+export CTS_CLUSTER_DIAMETER = 20
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export DCS_SDC = $(SDC_FILE)
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
 
 # ROUTING AND REPORTS
-# Setup and hold are repaired after the tree and again in the ECO round on sign-off's
-# parasitics, so global routing only routes.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Slew, setup and hold are repaired again on the global route's parasitics before detailed
+# routing: with the tree's placement estimate alone, sign-off found -67.8 ps of setup, -39.1 ps
+# of hold and 196 slew misses on the routed block (signoff-1), and an ECO round that fixed them
+# after routing had to reroute 2,738 nets (eco-c4-3).
+export SKIP_INCREMENTAL_REPAIR = 0
 export SKIP_REPORT_METRICS ?= 1
