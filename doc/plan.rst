@@ -152,7 +152,16 @@ A lane consumes one operand slot over ``SUBCYCLES`` cycles, C channels a cycle, 
 fx, fy, point, half and pixel fields with the data. The stages are registered as follows (each fits
 1.0 GHz at the slow corner with margin for the SRAM-free logic):
 
-- L1: select the C channels of each corner, ``h = 16a + (b - a) fx`` for both rows
+- L0: select the C channels of each corner from the head slot
+- L1: ``h = 16a + (b - a) fx`` for both rows
+
+The L0 select names one of ``OPERAND_SLOTS x SUBCYCLES`` positions (slot, then subcycle), which steps
+by one on each issue and wraps after the last. It is kept as a one-hot ring register that rotates on
+issue, in four copies, one for each corner word, so that L0 starts at a register with 8 x C loads and
+no decoder. An assertion in the RTL holds every copy to the decode of the slot and subcycle counters in
+every cycle after reset. Select and interpolation shared one stage until the first routed block, where
+that stage was the worst setup path (-67.8 ps in signoff-1, and -42 ps at global route with the ring
+in place, run grt-c4-13); L0 costs one cycle of latency and about 150 registers a lane.
 - L2: ``v = 16 h0 + (h1 - h0) fy``, then ``s = (v + 128) >> 8``
 - L3: products ``s_i l_i``
 - L4: group sums of four products
@@ -252,8 +261,10 @@ die of 435.5 x 108.8 um. The island is 90 um wide (172.7 to 262.7 um) and each p
 - The ``rf_`` pins stand on the north edge over the island, ``cor_``, ``clk`` and ``rst_n`` at the middle
   of the south edge, ``scan_in`` on the west edge and ``scan_out`` on the east edge.
 
-Signals route on M2 to M7. The grid has M1 and M2 rails and straps on M8 and M9, which are the block's
-supply pins, and each macro is joined from its M4 pins up to the grid. Logic uses LVT first, SLVT only
+Signals route on M2 to M7. The grid has M1 and M2 rails, straps on M5 and M6 every 10.8 um, M7 pairs
+every 10.8 um, and straps on M8 (every 16.2 um) and M9 (every 32.4 um), which are the block's supply
+pins. Each macro's M4 pins are joined to the grid by M5 straps of 0.216 um every 2.7 um. The M7 pitch
+and the SRAM straps come from the IR analysis of the first routed block (runs/2026-12-23-grid.rst). Logic uses LVT first, SLVT only
 where repair needs it, so that SLVT stays under 32% of cells.
 
 Timing budgets
@@ -332,8 +343,8 @@ peak           no conflicts and ``cor_tready`` high: at most 0.5 x C/8 points a 
 Every run also asserts that no transfer completes while the logic behind a port is in reset, that
 ``tready`` rises no earlier than edge m+3, that ``ofs_tready`` is high at edge m+4, and that a stalled
 ``cor_`` beat holds. At four channels the workload gives 0.2499 points a cycle (0.4998 scaled to eight
-channels) and the first result leaves 35 cycles after the first pixel beat (sign-off bench run of the
-RTL of 22 December).
+channels) and the first result leaves 36 cycles after the first pixel beat (sign-off bench run of the
+RTL of 23 December, with the L0 stage; 35 before it).
 
 The sign-off tool's function checks run in CI: bench, coverage (100% of lines, 96.5% of branches) and
 mutants (28 of 30 over all modules, 18 of 20 in control logic). The surviving mutants are a width bit

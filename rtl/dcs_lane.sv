@@ -180,6 +180,20 @@ module dcs_lane
     end
   end
 
+  // L0, CORNER SELECT
+  // The C channels of each corner are selected into registers of their own, with the head's
+  // fields, so that L1 holds the horizontal interpolation alone.
+  logic stage0_valid;
+  logic stage0_clock;
+  logic [3:0][8*C-1:0] stage0_channels;
+  logic [3:0] stage0_fraction_x;
+  logic [3:0] stage0_fraction_y;
+  logic [2:0] stage0_point;
+  logic [CHUNK_BITS-1:0] stage0_chunk;
+  logic [3:0] stage0_shift;
+  logic stage0_entry;
+  logic stage0_pixel_last;
+
   // L1, HORIZONTAL INTERPOLATION
   // h = 16a + (b - a) fx lies in -2048 to 2032, so it is formed modulo 2^12 without loss.
   logic stage1_valid;
@@ -199,7 +213,7 @@ module dcs_lane
   // HEAD SELECT
   // The head position (read_slot, subcycle) steps by one in slot-major order on each issue and
   // wraps after the last subcycle of the last slot, so its decode is a one-hot ring that rotates
-  // on issue. The ring is held in registers, one copy for each corner word, so that L1 starts at
+  // on issue. The ring is held in registers, one copy for each corner word, so that L0 starts at
   // a register with 8 * C loads rather than at a decoder of the counters with 32 * C loads.
   // An assertion below holds each copy to the decode of read_slot and subcycle in every cycle.
   localparam int POSITIONS = SLOTS * SUBCYCLES;
@@ -234,7 +248,7 @@ module dcs_lane
     end
   end
 
-  // Slot and channel selection form one AND-OR level, because L1 is the longest lane stage.
+  // Slot and channel selection form one AND-OR level.
   always_comb begin
     head_channels = '0;
     for (int s = 0; s < SLOTS; s++) begin
@@ -246,25 +260,43 @@ module dcs_lane
     end
   end
 
+  dcs_clock_gate u_stage0_gate (
+    .clk(clk),
+    .enable(issue),
+    .scan_en(scan_en),
+    .gclk(stage0_clock)
+  );
+
+  always_ff @(posedge stage0_clock) begin
+    stage0_channels <= head_channels;
+    stage0_fraction_x <= head.fraction_x;
+    stage0_fraction_y <= head.fraction_y;
+    stage0_point <= head.point;
+    stage0_chunk <= head_chunk;
+    stage0_shift <= head.shift;
+    stage0_entry <= issue_entry;
+    stage0_pixel_last <= head.pixel_end && last_use;
+  end
+
   for (genvar i = 0; i < C; i++) begin : g_horizontal
     dcs_lane_interpolate #(.WIDTH(12), .IN_WIDTH(8), .OFFSET(0)) u_top (
-      .near(head_channels[0][8 * i +: 8]),
-      .far(head_channels[1][8 * i +: 8]),
-      .fraction(head.fraction_x),
+      .near(stage0_channels[0][8 * i +: 8]),
+      .far(stage0_channels[1][8 * i +: 8]),
+      .fraction(stage0_fraction_x),
       .result(top_next[i])
     );
 
     dcs_lane_interpolate #(.WIDTH(12), .IN_WIDTH(8), .OFFSET(0)) u_bottom (
-      .near(head_channels[2][8 * i +: 8]),
-      .far(head_channels[3][8 * i +: 8]),
-      .fraction(head.fraction_x),
+      .near(stage0_channels[2][8 * i +: 8]),
+      .far(stage0_channels[3][8 * i +: 8]),
+      .fraction(stage0_fraction_x),
       .result(bottom_next[i])
     );
   end
 
   dcs_clock_gate u_stage1_gate (
     .clk(clk),
-    .enable(issue),
+    .enable(stage0_valid),
     .scan_en(scan_en),
     .gclk(stage1_clock)
   );
@@ -272,12 +304,12 @@ module dcs_lane
   always_ff @(posedge stage1_clock) begin
     stage1_top <= top_next;
     stage1_bottom <= bottom_next;
-    stage1_fraction_y <= head.fraction_y;
-    stage1_point <= head.point;
-    stage1_chunk <= head_chunk;
-    stage1_shift <= head.shift;
-    stage1_entry <= issue_entry;
-    stage1_pixel_last <= head.pixel_end && last_use;
+    stage1_fraction_y <= stage0_fraction_y;
+    stage1_point <= stage0_point;
+    stage1_chunk <= stage0_chunk;
+    stage1_shift <= stage0_shift;
+    stage1_entry <= stage0_entry;
+    stage1_pixel_last <= stage0_pixel_last;
   end
 
   // L2, VERTICAL INTERPOLATION AND LEFT CHANNELS
@@ -391,12 +423,14 @@ module dcs_lane
   // STAGE VALID BITS
   always_ff @(posedge clk) begin
     if (rst) begin
+      stage0_valid <= 1'b0;
       stage1_valid <= 1'b0;
       stage2_valid <= 1'b0;
       stage3_valid <= 1'b0;
       stage4_valid <= 1'b0;
     end else begin
-      stage1_valid <= issue;
+      stage0_valid <= issue;
+      stage1_valid <= stage0_valid;
       stage2_valid <= stage1_valid;
       stage3_valid <= stage2_valid;
       stage4_valid <= stage3_valid;
