@@ -231,12 +231,26 @@ utl::info FLW 908 "post_cts: $leaf_buffers clock buffers before early port regis
 # LATE PORT REGISTERS
 # A port register placed far from its gated tree takes the wire's delay on top of its leaf's
 # (43 ps for a stream's user bit 100 um from its tree). It moves to the net ahead of its leaf
-# buffer, and back if that leaves it no nearer the mean. The move loads that net and delays
-# every leaf below it, so only registers with more than 20 ps of leaf wire move.
+# buffer, and back if that leaves it no nearer the mean or leaves any port register further
+# from it: the move loads that net and delays every leaf below it (in cts-c4-13 one such move
+# slowed the net's slew to 93 ps and put 64 result registers 39 ps after the mean). Only
+# registers with more than 20 ps of leaf wire move.
 set late_limit 15.0
 set wire_limit 20.0
+
+proc dcs_port_worst {offsets port_registers} {
+  set worst 0.0
+  dict for {name offset} $offsets {
+    if {[dict exists $port_registers $name]} {
+      set worst [expr {max($worst, abs($offset))}]
+    }
+  }
+  return $worst
+}
+
 estimate_parasitics -placement
 set offsets [dcs_register_offsets]
+set port_worst [dcs_port_worst $offsets $port_registers]
 dict for {name offset} $offsets {
   if {$offset <= $late_limit || ![dict exists $port_registers $name]} {
     continue
@@ -255,16 +269,83 @@ dict for {name offset} $offsets {
   $iterm disconnect
   $iterm connect [[$driver findITerm A] getNet]
   estimate_parasitics -placement
-  set moved [dict get [dcs_register_offsets] $name]
-  if {abs($moved) >= abs($offset)} {
+  set moved_offsets [dcs_register_offsets]
+  set moved [dict get $moved_offsets $name]
+  set moved_worst [dcs_port_worst $moved_offsets $port_registers]
+  if {abs($moved) >= abs($offset) || $moved_worst > $port_worst} {
     $iterm disconnect
     $iterm connect $leaf
     estimate_parasitics -placement
     set moved $offset
+  } else {
+    set port_worst $moved_worst
   }
   utl::info FLW 909 [format "post_cts: %s %+.1f ps from the mean with %.1f ps of leaf wire, now %+.1f" \
     $name $offset $wire $moved]
 }
+
+# LATE GATED PORT TREES
+# The tree builder balances the clock gates' pins and not the depth below them, so a gate with a
+# shallow tree of port registers can sit behind delay buffers that put its whole tree late: in
+# cts-c4-13 the result merge's output registers were 39 ps after the mean at SS. Such a gate's
+# clock pin moves up to the net ahead of its driving buffer, and back if that brings its own port
+# registers no nearer the mean or puts the worst port register further from it. A gate can move
+# up twice.
+estimate_parasitics -placement
+set offsets [dcs_register_offsets]
+set port_worst [dcs_port_worst $offsets $port_registers]
+set gates_moved 0
+for {set round 1} {$round <= 2} {incr round} {
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set gclk [[$inst findITerm GCLK] getNet]
+    if {$gclk eq "NULL"} {
+      continue
+    }
+    set late {}
+    set tree_ports {}
+    dict for {net sinks} [dcs_tree_nets $gclk] {
+      foreach sink $sinks {
+        set name [string map {\\ {}} [$sink getName]]
+        if {[dict exists $port_registers $name] && [dict exists $offsets $name]} {
+          lappend late [dict get $offsets $name]
+          dict set tree_ports $name 1
+        }
+      }
+    }
+    if {![llength $late] || [tcl::mathop::+ {*}$late] / [llength $late] <= $late_limit} {
+      continue
+    }
+    set iterm [$inst findITerm CLK]
+    set leaf [$iterm getNet]
+    set driver [dcs_driver $leaf]
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect [[$driver findITerm A] getNet]
+    estimate_parasitics -placement
+    set moved_offsets [dcs_register_offsets]
+    set moved_worst [dcs_port_worst $moved_offsets $port_registers]
+    if {$moved_worst > $port_worst || \
+        [dcs_port_worst $moved_offsets $tree_ports] >= [dcs_port_worst $offsets $tree_ports]} {
+      $iterm disconnect
+      $iterm connect $leaf
+      set kept "moved back"
+    } else {
+      set port_worst $moved_worst
+      set offsets $moved_offsets
+      set kept "kept"
+      incr gates_moved
+    }
+    utl::info FLW 917 [format "post_cts: %s with %d port registers %+.1f ps from the mean, up one level, %s (worst port register %+.1f)" \
+      [$inst getName] [llength $late] [expr {[tcl::mathop::+ {*}$late] / [llength $late]}] $kept $port_worst]
+  }
+}
+estimate_parasitics -placement
+utl::info FLW 918 "post_cts: $gates_moved clock gates moved up one level"
 
 # TIMING WITH THE BUILT TREE
 # Port delays now count from the mean arrival at the registers.
