@@ -22,7 +22,7 @@ FLOORPLAN_INPUTS := flow/floorplan.py flow/pre_floorplan.tcl flow/scan_replace.t
                     flow/macros.tcl flow/pdn.tcl flow/parasitics.tcl
 PLACE_INPUTS := flow/scan_stitch.tcl
 CTS_INPUTS := flow/pre_cts.tcl flow/post_cts.tcl
-ROUTE_INPUTS :=
+ROUTE_INPUTS := flow/pre_grt.tcl
 FINAL_INPUTS :=
 
 # CONTENT STAMPS

@@ -75,4 +75,5 @@ export HOLD_SLACK_MARGIN = 15
 # of hold and 196 slew misses on the routed block (signoff-1), and an ECO round that fixed them
 # after routing had to reroute 2,738 nets (eco-c4-3).
 export SKIP_INCREMENTAL_REPAIR = 0
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_grt.tcl
 export SKIP_REPORT_METRICS ?= 1

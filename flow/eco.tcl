@@ -40,6 +40,104 @@ global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 repair_design -verbose
+
+# CLOCK NETS
+# repair_design leaves clock nets alone, and the tree's wire model (M5) underestimates the routed
+# clock wire: at global route of cts-c4-15 four leaf buffers of the register tree had 320 to 356 ps
+# of input slew at SS, and in signoff-1 leaves of up to 37 x 32 um gave 149 ps at TT on register
+# clock pins (limit 60). A clock net with a register or gate clock pin over 75 ps, or a buffer
+# input over 250 ps, at SS is split in two along its longer side: the half away from the driver
+# gets a copy of the driving buffer at its centre, fed from the driver's own input, so that both
+# halves keep the same depth. Each net is split once: the split nets have no extracted
+# parasitics until the round is routed.
+set ::dcs_split_nets {}
+proc dcs_load_slew {pin} {
+  set worst 0.0
+  foreach vertex [$pin vertices] {
+    foreach rf {rise fall} {
+      set worst [expr {max($worst, [sta::time_sta_ui [$vertex slew $rf max]])}]
+    }
+  }
+  return $worst
+}
+proc dcs_split_clock_net {block net_name driver} {
+  set net [$block findNet $net_name]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  if {[llength $loads] < 2} {
+    return 0
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= \
+                  ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+  set sorted [lsort -real -index $axis $loads]
+  set half [expr {[llength $sorted] / 2}]
+  set low [lrange $sorted 0 [expr {$half - 1}]]
+  set high [lrange $sorted $half end]
+  lassign [[$driver findITerm Y] getAvgXY] found dx dy
+  set driver_side [expr {$axis == 1 ? $dx : $dy}]
+  set middle [lindex [lindex $sorted $half] $axis]
+  set far [expr {$driver_side < $middle ? $high : $low}]
+  set cx [expr {int([tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / [llength $far])}]
+  set cy [expr {int([tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / [llength $far])}]
+  set index [llength $::dcs_split_nets]
+  set copy [odb::dbInst_create $block [$driver getMaster] eco_clkbuf_$index]
+  $copy setLocation $cx $cy
+  $copy setPlacementStatus PLACED
+  set copy_net [odb::dbNet_create $block eco_clknet_$index]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  [$copy findITerm Y] connect $copy_net
+  foreach load $far {
+    set iterm [lindex $load 0]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  lappend ::dcs_split_nets $net_name
+  return 1
+}
+for {set round 1} {$round <= 1} {incr round} {
+  set splits {}
+  foreach cell [get_cells -filter "ref_name =~ BUFx12f*"] {
+    set driver [sta::sta_to_db_inst $cell]
+    set output [[$driver findITerm Y] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+      continue
+    }
+    set worst_register 0.0
+    set worst_buffer 0.0
+    foreach load_pin [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $cell]/Y]] -filter "direction == input"] {
+      set slew [dcs_load_slew $load_pin]
+      set master [[sta::sta_to_db_inst [get_cells -of_objects $load_pin]] getMaster]
+      if {[string match BUF* [$master getName]]} {
+        set worst_buffer [expr {max($worst_buffer, $slew)}]
+      } else {
+        set worst_register [expr {max($worst_register, $slew)}]
+      }
+    }
+    if {$worst_register > 75.0 || $worst_buffer > 250.0} {
+      lappend splits [list [$output getName] $driver $worst_register $worst_buffer]
+    }
+  }
+  foreach split $splits {
+    lassign $split net_name driver worst_register worst_buffer
+    if {[dcs_split_clock_net $block $net_name $driver]} {
+      utl::info FLW 920 [format "eco: round %d, clock net %s split (register pins %.0f ps, buffer inputs %.0f ps at SS)" \
+        $round $net_name $worst_register $worst_buffer]
+    }
+  }
+  utl::info FLW 921 "eco: round $round, [llength $splits] clock nets split"
+  if {![llength $splits]} {
+    break
+  }
+}
+
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 # A round adds at most 2% of the cells in hold buffers, so that the channels take them without
 # moving the routed neighbours.
@@ -92,6 +190,11 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] $net
     }
   }
+}
+# Clock nets that lost half their loads to a copy of their driver are routed again.
+foreach name $::dcs_split_nets {
+  set net [$block findNet $name]
+  dict set touched [$net getName] $net
 }
 # Nets named in the router's remaining markers are routed again as well.
 set drc_report [file join $::env(REPORTS_DIR) 5_route_drc.rpt]
