@@ -248,6 +248,10 @@ first synthesis at four channels (run synth-c4) gave 8,103 um2 of cells with the
 their scan size, so the core is (8,103 + 13,153) / 0.46 = 46,210 um2, which is 433.3 x 106.7 um, in a
 die of 435.5 x 108.8 um. The island is 90 um wide (172.7 to 262.7 um) and each pin channel 20 um.
 
+The frozen RTL (23 December, with the lane's L0 stage) gives, at 46% starting utilization in the 4:1
+outline, a die of 437.724 x 109.350 um (47,865 um2) and a core of 435.564 x 107.190 um (46,688 um2),
+with 46.4% of the core filled at floorplan (run place-c4-5, make check-floorplan).
+
 - The eight banks stand in one row along the north edge, in two halves around a central island of about
   90 um. The west half holds the parity-0 banks (0 to 3) and the east half the parity-1 banks (4 to 7).
 - Banks stand in pairs, the left one mirrored, so that each pair's pins (all on the macro's left edge,
@@ -266,6 +270,15 @@ every 10.8 um, and straps on M8 (every 16.2 um) and M9 (every 32.4 um), which ar
 pins. Each macro's M4 pins are joined to the grid by M5 straps of 0.216 um every 2.7 um. The M7 pitch
 and the SRAM straps come from the IR analysis of the first routed block (runs/2026-12-23-grid.rst). Logic uses LVT first, SLVT only
 where repair needs it, so that SLVT stays under 32% of cells.
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit "Lane: corner select in a stage of its own (L0) ahead of the
+horizontal interpolation" of 23 December 2026. The first full pass called for two RTL changes, both
+in the lane: the select ring (signoff-1's worst setup path) and the L0 stage (global route of the new
+tree, grt-c4-13). After the freeze an RTL change needs a reason from a report, a review or a failing
+test, named in its commit and in runs/.
 
 Timing budgets
 --------------
