@@ -189,6 +189,15 @@ picture:
 # FOUR-STATE RESET CHECK
 # Icarus 13 cannot read some constructs of the RTL, so the check simulates the Verilog that the
 # slang front end elaborates (tests/fourstate/run.sh).
+# ROUTED AND CONGESTION PICTURES
+# doc/routed.png and doc/congestion.png are generated: the flow's final report draws them
+# (save_images.tcl of ORFS) and this target scales them down. PICTURE_VARIANT names the run.
+PICTURE_VARIANT ?= base
+PICTURE_REPORTS = $(BUILD)/reports/asap7/aludra_dcs/$(PICTURE_VARIANT)
+pictures:
+	convert $(PICTURE_REPORTS)/final_routing.webp.png -resize 1400x doc/routed.png
+	convert $(PICTURE_REPORTS)/final_congestion.webp.png -resize 1400x doc/congestion.png
+
 fourstate:
 	$(MAKE) -C tests/fourstate fourstate-slang
 

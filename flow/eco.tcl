@@ -227,8 +227,9 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_co
 set_propagated_clock [all_clocks]
 for {set attempt 1} {1} {incr attempt} {
   set route_log [file join $::env(REPORTS_DIR) eco_route_$attempt.log]
-  set failed [catch {tee -file $route_log {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)}} message]
+  set route [list detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
+  set failed [catch {tee -file $route_log $route} message]
   if {!$failed} {
     break
   }

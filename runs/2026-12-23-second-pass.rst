@@ -41,3 +41,68 @@ slack went from -67.9 to -19.4 ps and the total from -7,202 to -104 ps within 20
 
 Global route (grt-c4-16): no overflow on any layer, 697,689 um of wire, M6 the busiest layer at
 25.5%, M7 at 1.5%.
+
+Detailed route and GDS (route-c4-16, final-c4-16)
+-------------------------------------------------
+
+Detailed routing of grt-c4-16 took 87.6 minutes on 8 threads (peak 30.7 GB): 21,288 markers after
+iteration 0, 3,100 after iteration 1, 2,230 after 2, 65 after 3, and none from iteration 6 on. The
+flow's final report and GDS merge took 8 minutes. The pictures in doc/ are of this database
+(``make picture``, ``make pictures``). In the congestion picture the busiest regions are the centre of
+the island (the lanes and the crossbar) and the strips south of banks 2/3 and 4/5, where the read
+data enters the island; global routing had no overflow there (grt-c4-16, M6 the busiest layer at
+25.5%).
+
+Own checks on final-c4-16: check-vt 9.2% SLVT of 62,392 cells (limit 32%), check-gating 11,835 of
+12,046 registers (98.2%) behind 139 clock gates, check-cells 62,392 placed cells, check-scan shifts all
+16 chains (12,046 flops) on the final netlist. check-clock ran on cts-c4-15 (above).
+
+Sign-off of the routed block (signoff-2)
+----------------------------------------
+
+``signoff run signoff/aludra_dcs.toml`` on final-c4-16, 33 minutes at ``-j 5`` beside the ECO round.
+23 checks pass: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure,
+crossings, placement, macros, grid, power, drc, lvs, corners, parasitics, sdc, constrained,
+exceptions and goals. It ends SIGNOFF FAIL::
+
+    FAIL  ir           fail pending/*: nothing fails under the pending row aludra_dcs:ir: remove the row
+    FAIL  routing      fail pending/*: nothing fails under the pending row aludra_dcs:routing: remove the row
+    FAIL  record       setup_slack_ns 0.001451, hold_slack_ns -0.005974, cell_area_um2 9876.4,
+                       wire_length_um 5.7927e+05, timed_endpoints 51514, bench_first_result_latency 36
+                       differ from signoff-1's recorded figures
+    open  slack        hold/func/FF: -0.005974 ns, u_crossbar.g_lane[0].read_bank[3] to
+                       u_crossbar.g_lane[0].select[10]; 6 of 25672 endpoints miss, by 0.0164 ns in all
+    open  clocks       port_skew/func/SS/clk: 0.06923 ns (at most 0.05), u_result_merge.cor_tvalid;
+                       4 of 488 port registers over (TT 70.8 ps, FF 71.7 ps, 2 over each)
+                       slew/func/TT: 172.59 ps (at most 60), u_row_writer.beat_row[3]/CLK; 326 of 12046 over
+    open  electrical   slew/func/SS: 350 pins over; worst _73943_/A1 0.3739 ns (at most 0.32); TT 58, FF 62
+
+The ir and routing rows of signoff/pending were removed, since both now pass: static drop 1.70% on VDD
+and 1.68% on VSS (worst at the register tree's buffer clkbuf_1_1_1_clk_regs, 11.9 mV), and the
+router's checker, opens, shorts, layers and die edge all clean. DRC: 0 markers beyond the 49,797
+stock ones in 18 rules that the tool does not judge; LVS: every one of 63,280 nets traced, no short,
+no open (ASAP7 has no device deck; the tool traces metal and vias to the cells' pins). Power on the
+workload: 75.3 mW at TT, of which 58.1 mW are the SRAMs' per-macro estimates, 5.0 mW clock and
+1.4 mW leakage.
+
+Worst paths by mode and corner (signoff-2):
+
+======= ====== ======= ========== ===============================================================
+Mode    Corner Check   Slack      Path
+======= ====== ======= ========== ===============================================================
+func    SS     setup   +1.5 ps    ``u_lane_b.issue_entry`` to ``u_lane_b.committed[3]``
+func    SS     hold    +11.5 ps   ``u_address_a.next_terms[146]`` to ``u_row_writer.beat_column[2]``
+func    FF     setup   +220.4 ps  ``lf_tvalid`` to ``clone_1_u_left_ingress.u_gate_port.u_icg``
+func    FF     hold    -6.0 ps    ``u_crossbar.g_lane[0].read_bank[3]`` to ``u_crossbar.g_lane[0].select[10]``
+shift   SS     setup   +5,443 ps  ``lf_tvalid`` to ``clone_1_u_left_ingress.u_gate_port.u_icg``
+shift   SS     hold    +11.5 ps   as func SS
+shift   FF     setup   +5,620 ps  as func FF
+shift   FF     hold    -6.0 ps    as func FF
+======= ====== ======= ========== ===============================================================
+
+Against signoff-1, setup went from -67.8 to +1.5 ps and hold from -39.1 to -6.0 ps. The clock-pin
+slew got worse (149 to 173 ps, 165 to 326 pins): the smaller leaves did not help, because the
+worst pins now sit behind long routed wires on the register tree and the crossbar and bank capture
+trees, which the tree's M5 wire model takes for far shorter than they route; at these loads the TT
+and SS slews on those wires are about the same. The data-pin slews over 320 ps are on nets that
+the global-route repair left within its estimate.

@@ -28,3 +28,15 @@ grid-base,IR analysis,,,,,,,,committed grid rebuilt on final-c4-3 with signoff-1
 grid-a,IR analysis,,,,,,,,M7 pairs every 10.8 um: 1.99% VDD and 1.98% VSS
 grid-b,IR analysis,,,,,,,,as grid-a with SRAM M5 straps every 2.7 um: 1.59% VDD and 1.48% VSS
 grid-e,IR analysis,,,,,,,,as grid-a with SRAM M5 straps 0.216 um every 2.7 um: 1.42% VDD and 1.32% VSS; now in flow/pdn.tcl
+synth-c4-4,synthesis,,,,,,,,RTL with the lane's select ring; 2 min on 8 threads
+cts-c4-13,clock tree,7.9,,-25.8,,,,57883,select-ring RTL; leaves of at most 12 sinks within 20 um; hold repair stopped at its 10% buffer limit (5828 buffers); check-clock fails (+39.2 ps at the result merge's output registers)
+grt-c4-13,global route (stopped),-41.8,,,0,,,,setup repair on global-route parasitics from -251.8 ps stalled at about -42 ps on lane L1 (stage1_top and stage1_bottom); stopped after 16 min
+cts-c4-14,clock tree (variant t14),7.9,,-25.8,,,,,cts-c4-13's placement with the late-register move checked against every port register: same tree (the move was not the cause)
+synth-c4-5,synthesis,,,,,,,50929 (synthesized),RTL with the lane's L0 stage (frozen RTL)
+place-c4-5,placement,,,,,,,,die 437.724 x 109.350 um; core 435.564 x 107.190 um; 46.4% at floorplan; 16 chains of 752-753 flops
+cts-c4-15,clock tree,12.3,0.0,-20.0,,,,,late clock gates moved up (one gate twice); hold repair at its 10% limit (5954 buffers); check-clock passes (-18.3 ps SS and +20.9 ps FF)
+grt-c4-15,global route (stopped),9.4,0.0,-42.5,0,,,,setup met; hold repair with BUFx2 alone did not converge (1936 buffers in 10 min; TNS -2475 to -2497 ps); stopped
+grt-c4-16,global route,9.4,0.0,-15.3,0,,,,hold repair with HB cells capped at 5%: -67.9 to +15.0 ps with 2256 buffers before the last incremental route; -15.3 ps (TNS -103 ps) re-estimated after it; 697689 um; 28 min on 8 threads
+route-c4-16,detailed route,,,,0,0,,,87.6 min on 8 threads; peak 30.7 GB; 21288 markers after iteration 0; none from iteration 6
+final-c4-16,GDS,,,,0,0,,62392,final report pictures in doc/; check-vt 9.2% SLVT; check-gating 98.2%; check-scan passes
+signoff-2,sign-off,1.5,0,-6.0,0,0,9876,62392,full signoff run on final-c4-16: 23 pass; FAIL on ir and routing (pending rows no longer needed) and record (signoff-1's figures); open slack (hold -6.0 ps FF), clocks (skew 69.2 ps; slew 172.6 ps TT), electrical (350 pins); IR 1.70%; power 75.3 mW

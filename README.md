@@ -7,28 +7,43 @@ interpolates them bilinearly and correlates the result with the pixel's left fea
 groups of four channels. It is one flat ASAP7 block at 1.0 GHz with ten SRAM macros in a 4:1 outline,
 built with OpenROAD-flow-scripts.
 
-![Routed and filled Aludra-DCS (run final-c4-3): eight banks along the north edge around the central island, left queue south-west, offset queue north-east](doc/layout.png)
+![Routed and filled Aludra-DCS (run final-c4-16): eight banks along the north edge around the central island, left queue south-west, offset queue north-east](doc/layout.png)
 
-**Status: not signed off.** The block has been taken to GDS once (run final-c4-3) and through the
-full sign-off run (signoff-1), which gives SIGNOFF FAIL: setup, hold, clock skew and slew, port slew,
-static IR drop and one routing marker are open, as `signoff/pending` lists with their figures. The
-RTL is not frozen yet.
+![Routed wires of final-c4-16, drawn by the flow's final report](doc/routed.png)
+
+![Routing congestion of final-c4-16 (red: most used), drawn by the flow's final report](doc/congestion.png)
+
+**Status: not signed off.** The frozen RTL has been taken to GDS (run final-c4-16) and through the full
+sign-off run (signoff-2), which gives SIGNOFF FAIL with 23 checks passed. Setup (+1.5 ps), IR drop
+(1.70%), routing (0 markers), DRC and LVS now pass. Open, as `signoff/pending` lists with their
+figures: hold (-6.0 ps at FF on six endpoints), port-register clock skew (69 to 72 ps against 50),
+clock-pin slew at TT (172.6 ps against 60) and data-pin slew (350 pins over 320 ps at SS). The
+sign-off run's `record` check also fails, because runs/signoff.csv still holds signoff-1's figures. An
+ECO round on signoff-2's parasitics (eco-c4-16) is the next step for the open items; its result is in
+`runs/` when it exists.
+
+**RTL freeze.** The RTL is frozen from the commit "Lane: corner select in a stage of its own (L0)
+ahead of the horizontal interpolation" of 23 December 2026. At 46% starting utilization in the 4:1
+outline it gives a die of 437.724 x 109.350 um (47,865 um2) and a core of 435.564 x 107.190 um
+(46,688 um2) (place-c4-5). After the freeze an RTL change needs a reason from a report, a review or a
+failing test.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, setup | 1.0 GHz at SS, 0.63 V, 100 C, 30 ps uncertainty | WNS -67.8 ps (120 endpoints) | signoff-1 |
-| Hold | met at SS, TT and FF, 8 ps uncertainty | -39.1 ps at FF (137 endpoints) | signoff-1 |
-| Port-register clock skew | within 50 ps of the mean (sign-off) | 65.0 ps | signoff-1 |
-| Placed cells | about 50,000 | 61,244 routed, 51,476 placed before the tree | signoff-1, place-c4-3 |
+| Clock, setup | 1.0 GHz at SS, 0.63 V, 100 C, 30 ps uncertainty | WNS +1.5 ps (func SS) | signoff-2 |
+| Hold | met at SS, TT and FF, 8 ps uncertainty | -6.0 ps at FF (6 endpoints), +11.5 ps SS, +8.6 ps TT | signoff-2 |
+| Port-register clock skew | within 50 ps of the mean (sign-off) | 69.2 ps SS, 71.7 ps FF | signoff-2 |
+| Clock-pin slew | at most 60 ps at TT | 172.6 ps (326 of 12,046 pins over) | signoff-2 |
+| Placed cells | about 50,000 | 62,392 routed, 50,919 synthesized | signoff-2 |
 | Channels per cycle | 4 to 16, nearest 50,000 cells | 4 | synth-c4 |
-| Sustained throughput, scaled to 8 channels | at least 0.4 points a cycle | 0.50 (0.25 at 4 channels) | signoff-1 bench |
-| Outline | 4:1, 46% starting utilization | 435.9 x 109.1 um die, 46.4% at floorplan | signoff-1, place-c4-3 |
-| SLVT share | at most 32% of cells | 10.1% placed | place-c4-3 |
-| Static IR drop | 2% per rail | 4.28% VDD, 4.62% VSS | signoff-1 |
-| Power on the workload | (estimate) | 74.6 mW, 58.0 mW of it SRAM estimates | signoff-1 |
-| DRC, LVS | kit deck clean, every pin traced | 0 and 0 (1 router marker) | signoff-1 |
+| Sustained throughput, scaled to 8 channels | at least 0.4 points a cycle | 0.50 (0.25 at 4 channels) | signoff-2 bench |
+| Outline | 4:1, 46% starting utilization | 437.7 x 109.4 um die, 46.4% at floorplan | place-c4-5 |
+| SLVT share | at most 32% of cells | 9.2% | make check-vt on final-c4-16 |
+| Static IR drop | 2% per rail | 1.70% | signoff-2 |
+| Power on the workload | (estimate) | 75.3 mW, 58.1 mW of it SRAM estimates | signoff-2 |
+| DRC, LVS | kit deck clean, every pin traced | 0 and pass, 0 router markers | signoff-2 |
 
 Each run is described in `runs/`, with the table of all runs in `runs/runs.csv`.
 
@@ -64,12 +79,16 @@ It runs the function checks of `signoff` (lock, design, bench, coverage, mutants
 regenerates `tests/cases` from the model, `make synth`, `floorplan`, `place`, `cts`, `route` and
 `final` run the flow stage by stage, `make eco` runs the ECO round on the routed database,
 `make views` writes the hand-off views (GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC) into
-`build/views/`, and `make check-floorplan` checks the placed design. `make signoff` rebuilds every
-stage, runs the ECO round on sign-off's own parasitics, writes the views, runs the whole `signoff` and
-the own checks; it takes hours and runs outside CI. It has not yet run end to end, and the views have
-not yet been written from a routed database. Stages
-depend on the content of their inputs, so a restored `build/` folder is reused when the sources are
-unchanged. `build/` may be a link to a cache folder.
+`build/views/`, `make check-floorplan` checks the placed design, and `make pictures` scales the flow's
+own routed and congestion pictures into `doc/`. Global routing repairs slew, setup and hold on its own
+parasitics (flow/pre_grt.tcl), and the ECO round (flow/eco.tcl) repairs on sign-off's extracted
+parasitics, splits clock nets with long routed wire, and reroutes only the nets that it touched.
+`make signoff` rebuilds every stage, runs the ECO round on sign-off's own parasitics, writes the views,
+runs the whole `signoff` and the own checks; it takes hours and runs outside CI. It has not yet run end
+to end from a clean checkout, and the views have not yet been written from a routed database: in this
+pass the stages ran one by one (runs/2026-12-23-second-pass.rst). Stages depend on the content of their
+inputs, so a restored `build/` folder is reused when the sources are unchanged. `build/` may be a link
+to a cache folder.
 
 ## Own checks
 
