@@ -103,8 +103,8 @@ shift   FF     hold    -6.0 ps    as func FF
 Against signoff-1, setup went from -67.8 to +1.5 ps and hold from -39.1 to -6.0 ps. The clock-pin
 slew got worse (149 to 173 ps, 165 to 326 pins): the smaller leaves did not help, because the
 worst pins now sit behind long routed wires on the register tree and the crossbar and bank capture
-trees, which the tree's M5 wire model takes for far shorter than they route. On these wires the
-slew hardly depends on the corner: the ECO round read 175 ps at SS on the row writer's position leaf,
+trees, which the tree's M5 wire model takes for far shorter than they route. The corner seems
+to matter little on these wires: the ECO round read 175 ps at SS on the row writer's position leaf,
 where sign-off reads 172.6 ps at TT on u_row_writer.beat_row[3]. Which data nets carry the 350 slow
 pins, and why the global-route repair passed them, was not analysed; on signoff-2's parasitics the
 ECO round's repair_design found 53 nets over the limit and buffered them.
