@@ -108,3 +108,12 @@ to matter little on these wires: the ECO round read 175 ps at SS on the row writ
 where sign-off reads 172.6 ps at TT on u_row_writer.beat_row[3]. Which data nets carry the 350 slow
 pins, and why the global-route repair passed them, was not analysed; on signoff-2's parasitics the
 ECO round's repair_design found 53 nets over the limit and buffered them.
+
+Hand-off views (views-c4-16)
+----------------------------
+
+The recipe of ``make views`` ran by hand on final-c4-16 (base variant, before the ECO round), since
+its target waits for the ECO stage: the SDC without ``set_driving_cell``, then flow/views.tcl once with
+the slow corner alone and once with the fast corner alone, and the GDS, netlist, SPEF and SDC copied.
+The two Liberty views differ as they should: ``cor_tvalid``'s clock-to-output at the smallest load is
+641 ps in the SS view and 404 ps in the FF view. The views are in build/views and are not committed.

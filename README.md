@@ -85,8 +85,10 @@ parasitics (flow/pre_grt.tcl), and the ECO round (flow/eco.tcl) repairs on sign-
 parasitics, splits clock nets with long routed wire, and reroutes only the nets that it touched.
 `make signoff` rebuilds every stage, runs the ECO round on sign-off's own parasitics, writes the views,
 runs the whole `signoff` and the own checks; it takes hours and runs outside CI. It has not yet run end
-to end from a clean checkout, and the views have not yet been written from a routed database: in this
-pass the stages ran one by one (runs/2026-12-23-second-pass.rst). Stages depend on the content of their
+to end from a clean checkout: in this pass the stages ran one by one (runs/2026-12-23-second-pass.rst).
+The views were written once, from the routed final-c4-16 before its ECO round, with the recipe of
+`make views` run by hand (SS and FF Liberty each from a session of its own: clock-to-output of
+`cor_tvalid` 641 ps at SS and 404 ps at FF). Stages depend on the content of their
 inputs, so a restored `build/` folder is reused when the sources are unchanged. `build/` may be a link
 to a cache folder.
 
