@@ -117,3 +117,25 @@ its target waits for the ECO stage: the SDC without ``set_driving_cell``, then f
 the slow corner alone and once with the fast corner alone, and the GDS, netlist, SPEF and SDC copied.
 The two Liberty views differ as they should: ``cor_tvalid``'s clock-to-output at the smallest load is
 641 ps in the SS view and 404 ps in the FF view. The views are in build/views and are not committed.
+
+ECO round on signoff-2's parasitics (eco-c4-16)
+-----------------------------------------------
+
+flow/eco.tcl ran on final-c4-16 with the SPEF of ``signoff run --only parasitics`` (the same extraction
+as signoff-2). Its timing before repair matched sign-off's: setup +1.45 ps, hold -5.97 ps. Before
+rerouting it reached:
+
+- repair_design: 53 slew violations on signoff-2's parasitics, 48 buffers inserted;
+- clock nets: 33 split (register clock pins from 76 to 175 ps at SS, buffer inputs up to 320 ps);
+- setup repair: +10.0 ps with 17 threshold swaps; hold repair: +15.0 ps with 699 HB buffers;
+- 1,667 nets to reroute, 13 threshold swaps keeping their wires.
+
+The first try stopped at once, because the ECO passed the router's end iteration to ``tee`` as
+unsubstituted text (STA-0574); the fix is in flow/eco.tcl. In the second try detailed routing left
+4,631 markers after iteration 0 and 682 after iteration 1 (about 25 minutes each on 8 threads beside
+signoff-2), then stopped in iteration 2 on a pin without access point, as eco-c4-3 had::
+
+    [ERROR DRT-1231] Pin _49460_/A does not have access point
+    [INFO FLW-0915] eco: attempt 1 stopped on _49460_/A, net _16979_ rerouted
+
+The retry destroyed that net's wires too and started detailed routing again.
