@@ -55,7 +55,11 @@ data enters the island; global routing had no overflow there (grt-c4-16, M6 the 
 
 Own checks on final-c4-16: check-vt 9.2% SLVT of 62,392 cells (limit 32%), check-gating 11,835 of
 12,046 registers (98.2%) behind 139 clock gates, check-cells 62,392 placed cells, check-scan shifts all
-16 chains (12,046 flops) on the final netlist. check-clock ran on cts-c4-15 (above).
+16 chains (12,046 flops) on the final netlist. check-clock ran on cts-c4-15 (above); run again on
+final-c4-16 with sign-off's SS parasitics (CLOCK_SPEF) it fails as sign-off does: mean insertion
+388.6 ps (sign-off 388.6 ps), port registers up to +69.2 ps at ``u_result_merge.cor_tvalid``
+(sign-off 69.2 ps). So the check agrees with sign-off once it reads the same parasitics, and the
+gap between the tree's estimate (+20.9 ps at most) and the routed block is the estimate's.
 
 Sign-off of the routed block (signoff-2)
 ----------------------------------------
