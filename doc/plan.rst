@@ -359,8 +359,8 @@ Every run also asserts that no transfer completes while the logic behind a port 
 channels) and the first result leaves 36 cycles after the first pixel beat (sign-off bench run of the
 RTL of 23 December, with the L0 stage; 35 before it).
 
-The sign-off tool's function checks run in CI: bench, coverage (100% of lines, 96.5% of branches) and
-mutants (28 of 30 over all modules, 18 of 20 in control logic). The surviving mutants are a width bit
+The sign-off tool's function checks run in CI: bench, coverage (100% of lines, 96.7% of branches in
+signoff-2) and mutants (28 of 30 over all modules, 18 of 20 in control logic). The surviving mutants are a width bit
 that legal W never sets, a read-serve term that changes timing only, a row-distance bit that legal
 streams never reach, and a term that adds a one-cycle gap to ``lf_tready`` at a frame end, for which
 the specification gives no rate. The project's own four-state simulation shows no output unknown after
