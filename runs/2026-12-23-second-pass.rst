@@ -143,3 +143,19 @@ signoff-2), then stopped in iteration 2 on a pin without access point, as eco-c4
     [INFO FLW-0915] eco: attempt 1 stopped on _49460_/A, net _16979_ rerouted
 
 The retry destroyed that net's wires too and started detailed routing again.
+
+The retry did not converge either: its iteration 0 left 22,012 markers, against 4,631 in the first
+attempt, so the round was stopped by hand at the start of the retry's iteration 1 (eco-c4-16 gives no
+ECO database). Why the retry's first iteration left five times the markers was not analysed. The
+retry as written starts the detailed route again from its first iteration in the same session, which
+took 45 minutes to reach the failing iteration; two other ways remain untried: write the database
+before routing and rerun from it with the named nets destroyed, or keep new cells away from the pins
+that DRT-1231 names (placement padding around new and resized cells before legalization).
+
+Recorded sign-off run (signoff-2b)
+----------------------------------
+
+With the ir and routing rows gone from signoff/pending, the whole run was repeated on final-c4-16 with
+``--record`` (30 minutes at ``-j 7``, beside the ECO's retry for its first 25 minutes). Every figure
+equals signoff-2's but the RTL simulation's run time (9.6 against 7.9 s), and the run ends SIGNOFF OPEN: 25 checks pass, and slack, clocks and electrical
+stay open under their pending rows with signoff-2's figures. runs/signoff.csv now holds its figures.

@@ -40,4 +40,6 @@ grt-c4-16,global route,9.4,0.0,-15.3,0,,,,hold repair with HB cells capped at 5%
 route-c4-16,detailed route,,,,0,0,,,87.6 min on 8 threads; peak 30.7 GB; 21288 markers after iteration 0; none from iteration 6
 final-c4-16,GDS,,,,0,0,,62392,final report pictures in doc/; check-vt 9.2% SLVT; check-gating 98.2%; check-scan passes
 signoff-2,sign-off,1.5,0,-6.0,0,0,9876,62392,full signoff run on final-c4-16: 23 pass; FAIL on ir and routing (pending rows no longer needed) and record (signoff-1's figures); open slack (hold -6.0 ps FF), clocks (skew 69.2 ps; slew 172.6 ps TT), electrical (350 pins); IR 1.70%; power 75.3 mW
+eco-c4-16,ECO (stopped),10.0,0.0,15.0,,682,,,on signoff-2's SPEF: 48 slew buffers, 33 clock nets split, 699 hold buffers, setup +10.0 and hold +15.0 ps before rerouting 1667 nets; route attempt 1 stopped on DRT-1231 in iteration 2 (682 markers after iteration 1); the retry left 22012 after its iteration 0 and was stopped
+signoff-2b,sign-off,1.5,0,-6.0,0,0,9876,62392,signoff-2 repeated with --record after the pending rows for ir and routing were removed: SIGNOFF OPEN; 25 pass; open slack, clocks, electrical; figures equal signoff-2's
 views-c4-16,hand-off views,,,,,,,,SS and FF Liberty (one corner a session) and LEF from final-c4-16; cor_tvalid clock-to-output 641 ps SS and 404 ps FF

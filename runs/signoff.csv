@@ -1,19 +1,19 @@
 name,figure,value
 aludra_dcs,bench_channels_per_cycle,4
-aludra_dcs,bench_cycles,83501
-aludra_dcs,bench_first_result_latency,35
+aludra_dcs,bench_cycles,83504
+aludra_dcs,bench_first_result_latency,36
 aludra_dcs,bench_points_per_cycle,0.25
 aludra_dcs,bench_rf_lead_pixels,448
-aludra_dcs,cell_area_um2,9547.65
-aludra_dcs,core_area_um2,46374.2
-aludra_dcs,die_area_um2,47546.7
+aludra_dcs,cell_area_um2,9876.39
+aludra_dcs,core_area_um2,46688.1
+aludra_dcs,die_area_um2,47865.1
 aludra_dcs,excepted_endpoints,0
 aludra_dcs,exceptions,2
-aludra_dcs,hold_slack_ns,-0.039096
+aludra_dcs,hold_slack_ns,-0.005974
 aludra_dcs,period_ns,1
 aludra_dcs,points_per_cycle_at_8_channels,0.5
-aludra_dcs,power_mw,74.6284
-aludra_dcs,setup_slack_ns,-0.06782
-aludra_dcs,synth_cells,50948
-aludra_dcs,timed_endpoints,50060
-aludra_dcs,wire_length_um,541641
+aludra_dcs,power_mw,75.3369
+aludra_dcs,setup_slack_ns,0.001451
+aludra_dcs,synth_cells,50919
+aludra_dcs,timed_endpoints,51514
+aludra_dcs,wire_length_um,579270

@@ -14,13 +14,16 @@ built with OpenROAD-flow-scripts.
 ![Routing congestion of final-c4-16 (red: most used), drawn by the flow's final report](doc/congestion.png)
 
 **Status: not signed off.** The frozen RTL has been taken to GDS (run final-c4-16) and through the full
-sign-off run (signoff-2), which gives SIGNOFF FAIL with 23 checks passed. Setup (+1.5 ps), IR drop
+sign-off run (signoff-2, repeated with `--record` as signoff-2b), which gives SIGNOFF OPEN: 25 checks
+pass and three stay open under `signoff/pending`. Setup (+1.5 ps), IR drop
 (1.70%), routing (0 markers), DRC and LVS now pass. Open, as `signoff/pending` lists with their
 figures: hold (-6.0 ps at FF on six endpoints), port-register clock skew (69 to 72 ps against 50),
-clock-pin slew at TT (172.6 ps against 60) and data-pin slew (350 pins over 320 ps at SS). The
-sign-off run's `record` check also fails, because runs/signoff.csv still holds signoff-1's figures. An
-ECO round on signoff-2's parasitics (eco-c4-16) is the next step for the open items; its result is in
-`runs/` when it exists.
+clock-pin slew at TT (172.6 ps against 60) and data-pin slew (350 pins over 320 ps at SS). The figures
+are in runs/signoff.csv. The
+ECO round on signoff-2's parasitics (eco-c4-16) repaired hold, setup and the slow nets on those parasitics
+before rerouting, but its detailed
+route stopped on DRT-1231 and its retry did not converge, so it gives no database yet
+(runs/2026-12-23-second-pass.rst).
 
 **RTL freeze.** The RTL is frozen from the commit "Lane: corner select in a stage of its own (L0)
 ahead of the horizontal interpolation" of 23 December 2026. At 46% starting utilization in the 4:1
