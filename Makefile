@@ -97,22 +97,34 @@ $(STAMPS)/eco.done: $(STAMPS)/final.done flow/eco.tcl
 	touch $@
 
 # HAND-OFF VIEWS
-# Each corner's Liberty comes from a session of its own, in functional mode, from a copy of the
-# SDC without set_driving_cell.
-VIEWS ?= build/views
-VIEWS_SDC := $(BUILD)/views.sdc
-VIEWS_RUN = $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/views.tcl SIGNOFF_MODE=func \
-            VIEWS_SDC=$(abspath $(VIEWS_SDC)) VIEWS_DIR=$(abspath $(VIEWS))
+# The views come from the routed block of VIEWS_VARIANT, by default the ECO round's, and land in
+# build/views-VARIANT, which sign-off's rebuilt check compares with views/ for the same variant.
+VIEWS_VARIANT ?= eco
+VIEWS ?= build/views-$(VIEWS_VARIANT)
+VIEWS_RESULTS = $(BUILD)/results/asap7/aludra_dcs/$(VIEWS_VARIANT)
+VIEWS_STAMP ?= $(STAMPS)/$(if $(filter base,$(VIEWS_VARIANT)),final,$(VIEWS_VARIANT)).done
+VIEWS_RUN = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CONFIG) FLOW_VARIANT=$(VIEWS_VARIANT) \
+            WORK_HOME=$(abspath $(VIEWS))/flow NUM_CORES=2 run VIEWS_DIR=$(abspath $(VIEWS)) \
+            VIEWS_ODB=$(abspath $(VIEWS_RESULTS))/6_final.odb VIEWS_SPEF=$(abspath $(VIEWS_RESULTS))/6_final.spef
+VIEWS_COMMITTED := aludra_dcs.lef aludra_dcs_ss.lib aludra_dcs_ff.lib aludra_dcs.func.sdc aludra_dcs.shift.sdc
 
-views: $(STAMPS)/eco.done
+.PHONY: views-update
+views: $(VIEWS_STAMP)
 	mkdir -p $(VIEWS)
-	grep -v '^set_driving_cell' constraints/aludra_dcs.sdc > $(VIEWS_SDC)
-	$(VIEWS_RUN) RUN_LOG_NAME_STEM=views_ss CORNERS=slow VIEWS_CORNER=ss
-	$(VIEWS_RUN) RUN_LOG_NAME_STEM=views_ff CORNERS=fast VIEWS_CORNER=ff
-	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/aludra_dcs.gds
-	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/aludra_dcs.v
-	cp $(ECO_RESULTS)/6_final.spef $(VIEWS)/aludra_dcs.spef
-	cp constraints/aludra_dcs.sdc $(VIEWS)/aludra_dcs.sdc
+	$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc CORNERS="slow fast"
+	grep -v '^set_driving_cell' $(VIEWS)/aludra_dcs.func.sdc > $(VIEWS)/liberty.sdc
+	$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_ss CORNERS=slow VIEWS_CORNER=ss \
+	  VIEWS_SDC=$(abspath $(VIEWS))/liberty.sdc
+	$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_ff CORNERS=fast VIEWS_CORNER=ff \
+	  VIEWS_SDC=$(abspath $(VIEWS))/liberty.sdc
+	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS)/aludra_dcs.gds
+	cp $(VIEWS_RESULTS)/6_final.v $(VIEWS)/aludra_dcs.v
+	cp $(VIEWS_RESULTS)/6_final.spef $(VIEWS)/aludra_dcs.spef
+
+# The committed views change only on purpose, from a finished make views.
+views-update:
+	mkdir -p views
+	cp $(addprefix $(VIEWS)/,$(VIEWS_COMMITTED)) views/
 
 # FLOORPLAN AND SCAN CHECK
 check-floorplan: $(STAMPS)/place.done

@@ -41,3 +41,17 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement, so the RTL ties scan_out low and leaves scan_in open"
+
+# HAND-OFF VIEWS
+# make views writes them into build/views-VARIANT from that variant's routed block.
+[[rebuilt]]
+committed = "views/aludra_dcs.lef"
+built = "build/views-$variant/aludra_dcs.lef"
+
+[[rebuilt]]
+committed = "views/aludra_dcs_*.lib"
+built = "build/views-$variant/aludra_dcs_*.lib"
+
+[[rebuilt]]
+committed = "views/aludra_dcs.*.sdc"
+built = "build/views-$variant/aludra_dcs.*.sdc"
