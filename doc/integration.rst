@@ -1,73 +1,286 @@
 Integration notes
 =================
 
-Aludra-DCS is a flat hard block with one clock and one supply pair. The NPU places two instances, one
-per camera pair. These notes give what the chip integration needs beyond the port list in
-doc/interface.rst.
+Aludra-DCS is a flat hard block with one clock, one supply pair and ten SRAM macros, 437.724 x
+109.350 um with its long edges north and south. The NPU places two identical instances, one per camera
+pair, each between the feature extractor to the north and the update unit to the south. These notes
+give what the chip integration needs beyond the port list of the Aludra-DCS interface (section
+"Ports").
 
-Placement and pins
-------------------
+Every figure names the run that made it. The layout is final-c4-16, the routed block before the ECO
+round. Its sign-off run is signoff-2, and its hand-off views were written by ``make views`` in run
+views-c4-16b, whose run record compares them with sign-off. The release database will be a new one,
+and every figure below will be refreshed from it.
 
-- The outline is 4:1 with its long edges north and south (435.5 x 108.8 um in run place-c4-2). The
-  block sits between the feature extractor to the north and the update unit to the south.
-- ``rf_`` and ``lf_`` pins are on the north edge (``lf_`` at its west end, ``rf_`` over the centre).
-  ``ofs_`` pins are at the east end of the south edge, and ``cor_``, ``clk`` and ``rst_n`` at its middle.
-  ``scan_in`` is on the west edge and ``scan_out`` on the east edge.
-- Signals use M2 to M7 inside the block. The supply pins ``VDD`` and ``VSS`` are straps on M8 and M9,
-  and the parent feeds them along their length.
+Views
+-----
+
+``make views`` writes every view from one routed database into ``build/views-VARIANT``. The
+variant is ``eco`` by default and ``base`` for final-c4-16. The LEF, both Liberty files and both SDCs
+are committed under ``views/``, and sign-off holds them equal to a fresh build.
+
+========================== ========= ================================================
+View                       Committed File
+========================== ========= ================================================
+Layout                     no        ``aludra_dcs.gds``
+Netlist with scan chains   no        ``aludra_dcs.v``
+Parasitics                 no        ``aludra_dcs.spef``
+Abstract                   yes       ``aludra_dcs.lef``
+Timing model, SS and FF    yes       ``aludra_dcs_ss.lib``, ``aludra_dcs_ff.lib``
+Constraints by mode        yes       ``aludra_dcs.func.sdc``, ``aludra_dcs.shift.sdc``
+========================== ========= ================================================
+
+The two Liberty files come from sessions with one corner loaded each (SS at 0.63 V and 100 C, FF),
+from the functional SDC without driving cells. The SPEF is the flow's extraction, which equals the one
+that sign-off reads but for its date line.
+
+Clock
+-----
+
+The clock enters at ``clk`` in the middle of the south edge (x = 218.844 um, M5) and reaches 12,046
+registers through a balanced tree. We give its insertion delay from an ideal edge at the ``clk`` pin,
+as the midpoint of the early and late arrival with the 5% derates (views-c4-16b):
+
+====== ========== =========== ===========
+Corner Mean       Earliest    Latest
+====== ========== =========== ===========
+SS     355.7 ps   289.3 ps    449.8 ps
+FF     223.1 ps   187.5 ps    311.5 ps
+====== ========== =========== ===========
+
+The Liberty views give the tree's shortest and longest paths as 228.2 and 460.5 ps at SS and 149.6 and
+317.5 ps at FF (views-c4-16b). They reach further than the table, since they include the SRAM and
+clock-gate pins and, like every arc of the views, no derate. The ``clk`` pin loads 16.9 fF at SS.
+
+Sign-off drives ``clk`` through a BUFx4, as the specification asks, which adds about 33 ps at SS. Its
+mean arrival is therefore 388.6 ps at SS, 291.3 ps at TT and 237.3 ps at FF (signoff-2). The port
+registers are not yet within the specification's 50 ps of the mean. The latest is the result merge's
+``cor_tvalid`` register, 69.2 ps late at SS and 71.7 ps at FF (signoff-2), and this stays open in
+sign-off.
 
 Timing at the boundary
 ----------------------
 
-The block is timed at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C) with 30 ps of setup and 8 ps of
-hold uncertainty, and for hold at the fast corner as well. Port budgets count from the mean arrival of
-the clock at the block's registers:
+The specification counts every port budget from the mean clock arrival at the block's registers. A
+neighbour whose own registers are clocked at that mean has the budget for its part of the path:
+400 ps on the extractor streams and 450 ps on the update-unit streams, reset and scan. The block
+takes the rest of the 1,000 ps period, with 30 ps of setup and 8 ps of hold uncertainty.
 
-============================== ============================ =============================
-Ports                          Input delay (max / min)      Output delay (max / min)
-============================== ============================ =============================
-``rf_``, ``lf_``               400 / 0 ps                   400 / 0 ps
-``ofs_``, ``cor_``             450 / 0 ps                   450 / 0 ps
-``rst_n``, ``scan_*``          450 / 0 ps                   450 / 0 ps
-every port, scan shift mode    4,000 / 0 ps                 4,000 / 0 ps
-============================== ============================ =============================
+The chip sees the block from its ``clk`` pin, so the hand-off SDCs state every delay from the edge
+at that pin. An input delay is the budget plus the mean insertion delay, and an output delay is the
+budget less it. The ``-max`` figures take the SS mean and the ``-min`` figures the FF mean, because
+setup is signed off at SS and hold at FF. These are the figures that the neighbours work to, as
+times after the edge at ``clk`` (views-c4-16b):
 
-Inputs are driven by a BUFx4 and outputs load 5 fF in the block's constraints. Every input goes into a
-register after a few gate levels, and every output comes straight from a register. The SRAM macros have
-a typical timing view only, so the block's timing at SS and FF rests on that view with a 10% derate
-and is an estimate for the paths through the macros.
+==================================== ====================== ===================================
+Ports                                Setup at SS            Hold at FF
+==================================== ====================== ===================================
+``rf_``, ``lf_`` inputs              arrive by 755.7 ps     change no earlier than 223.1 ps
+``rf_tready``, ``lf_tready``         valid by 955.7 ps      held until 223.1 ps
+``ofs_`` inputs, ``cor_tready``      arrive by 805.7 ps     change no earlier than 223.1 ps
+``ofs_tready``, ``cor_`` outputs     valid by 905.7 ps      held until 223.1 ps
+``rst_n``, ``scan_en``, ``scan_in``  arrive by 805.7 ps     change no earlier than 223.1 ps
+``scan_out``                         valid by 905.7 ps      held until 223.1 ps
+==================================== ====================== ===================================
 
-Streams
--------
+In scan shift the clock is 10 ns and every budget is 4,000 ps, which gives 4,355.7 ps for inputs and
+3,644.3 ps for outputs at SS. The block is timed against these figures with its 30 ps of setup and
+8 ps of hold uncertainty on top.
 
-- ``rf_`` must never wait on ``lf_``, and the extractor must be able to let ``rf_`` lead ``lf_`` by
-  2W - 64 pixels (448 pixels at W = 256). An extractor that sends both streams from one row buffer at
-  the same position deadlocks at pixel 64.
-- A configuration beat opens every frame on ``ofs_``, and the first beat of a frame on ``rf_`` and
-  ``lf_`` waits until that configuration has been taken.
-- ``cor_`` may be stalled at any time without loss.
+The block meets these figures with the slack below, from the hand-off SDC on the routed block with
+its parasitics, derates and a BUFx4 on every data input (views-c4-16b). This is the most that a
+neighbour could take beyond its budget.
 
-Reset
------
+================================== ================ ================
+Ports                              Setup slack, SS  Hold slack, FF
+================================== ================ ================
+``rf_``, ``lf_`` inputs            77.0 ps          24.3 ps
+``rf_tready``, ``lf_tready``       136.3 ps         120.0 ps
+``ofs_`` inputs, ``cor_tready``    90.5 ps          41.8 ps
+``ofs_tready``, ``cor_`` outputs   238.1 ps         38.5 ps
+``rst_n``                          290.5 ps         36.0 ps
+``scan_in``                        251.0 ps         44.6 ps
+``scan_out``                       190.2 ps         19.4 ps
+================================== ================ ================
 
-``rst_n`` is synchronous and must be low for at least two clock cycles. The block's logic is reset
-three cycles after the pin (doc/interface.rst gives the edges). When the block is reset alone while its
-neighbours keep running, the streams realign by themselves only if the reset ends while all three are
-still inside one frame. Otherwise the extractor and the update unit must restart all three streams at
-the start of one common frame, with the first beat offered no earlier than the first edge at which
-``rst_n`` is high again.
+The worst input is ``lf_tvalid`` into the clock gate of the left ingress, and the worst hold input is
+``rf_tdata[38]``. Sign-off found the same worst paths with less slack, +43.4 ps and +6.1 ps
+(signoff-2). It counts each budget from one register's derated arrival near the mean rather than from
+the mean itself, which moves every port slack by up to 34 ps at SS and 19 ps at FF, and its figures
+are the ones that bind until the release database is signed off.
 
-Scan
+Some points need care when the block is timed at the chip:
+
+- The hand-off SDCs hold setup figures for SS and hold figures for FF. Timed at the other corner they
+  are off by the 132.6 ps between the two mean insertion delays. Hold at SS then shows -58.5 ps at
+  ``rf_tdata[38]`` that is not real.
+- Clock-to-output in the Liberty views is for an ideal edge at ``clk``. For ``cor_tvalid`` at 5 fF it
+  is 618.7 ps at SS and 393.0 ps at FF (views-c4-16b), with the insertion delay included.
+- The Liberty arcs are nominal. They carry neither the clock uncertainty nor the 5% derates, and
+  their input constraints are scalars for an ideal input edge. Against the block's own timing they
+  are 37 to 60 ps easier on input setup at SS and 22 to 40 ps easier on output hold at FF
+  (views-c4-16b). The chip must keep that margin itself at the block's ports.
+- The SRAM views are typical only and carry a 10% derate, so every path through a macro is an
+  estimate.
+
+Pins
 ----
 
-The block has 16 scan chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, stitched by placement from
-west to east and balanced within 2%. ``scan_en`` high shifts them at up to 100 MHz and enables every
-clock gate. Each chain inverts its data, since the kit's scan flip-flop has only an inverted output.
-In functional mode ``scan_en`` must be held low.
+Signal pins stand on the die edge, on M5 on the long edges (0.024 x 0.084 um, ``clk`` 0.024 x 0.240
+um) and on M4 on the short edges (0.240 x 0.024 um), all on the platform's tracks. The pin placer
+chose the order of the bits within each group, so a bus does not run in bit order. The LEF gives
+every pin's position. The groups lie as follows from west to east (views-c4-16b):
+
+====== ===================================================== ===== ===================
+Edge   Pins                                                  Layer Span (um)
+====== ===================================================== ===== ===================
+North  ``lf_tdata[127:0]``                                   M5    x 35.34 to 53.48
+North  ``lf_tready``, ``lf_tvalid``, ``lf_tuser``            M5    x 64.72 to 64.91
+North  ``rf_tdata[127:0]``, ``rf_tvalid``, ``rf_tuser``,     M5    x 251.34 to 263.82
+       ``rf_tready``
+South  ``cor_tdata[63:0]``, ``cor_tready``, ``cor_tlast``,   M5    x 211.79 to 218.12
+       ``cor_tvalid``
+South  ``clk``                                               M5    x 218.84
+South  ``rst_n``                                             M5    x 258.83
+South  ``ofs_tready``, ``ofs_tvalid``, ``ofs_tuser``         M5    x 378.54 to 379.79
+South  ``ofs_tdata[127:0]``                                  M5    x 389.48 to 416.84
+West   ``scan_in[15:0]``, bit 0 lowest                       M4    y 4.43 to 104.94
+West   ``scan_en``                                           M4    y 107.24
+East   ``scan_out[15:0]``, each at the height of its         M4    y 4.43 to 104.94
+       ``scan_in``
+====== ===================================================== ===== ===================
+
+The abstract covers M1 to M7 with obstructions over the whole block. M8 and M9 carry only the
+supply pins, so the chip can route and strap between them.
+
+Supply
+------
+
+``VDD`` and ``VSS`` are straps on M8 and M9, and every strap is a pin of the abstract:
+
+==== ===== ===== ============================================================
+Net  Layer Count Position
+==== ===== ===== ============================================================
+VDD  M9    14    1.6 um wide, y 1.071 to 108.279, centres x = 11.48 + 32.4k
+VSS  M9    14    1.6 um wide, y 1.071 to 108.279, centres x = 9.08 + 32.4k
+VDD  M8    7     1.6 um wide, x 1.08 to 436.644, centres y = 7.48 + 16.2k
+VSS  M8    7     1.6 um wide, x 1.08 to 436.644, centres y = 5.08 + 16.2k
+==== ===== ===== ============================================================
+
+The chip grid connects to the 14 M9 straps of each net along their whole length. Sign-off fed the
+block there with ideal supplies, and the block's own M8 straps and vias take the current down to
+the cells.
+
+The specification's limit of 2% static drop on each rail is the block's own share, from its M9
+straps to its cells. The block uses 1.70% on VDD (11.9 mV at 0.7 V) and 1.68% on VSS, worst at the
+register tree's buffer ``clkbuf_1_1_1_clk_regs`` (signoff-2). The chip's drop from its supply to
+these straps adds to that and must come out of the chip's own share.
 
 Power
 -----
 
-The SRAMs are taken at 3 mW for each 256x128 bank, 4 mW for the 64x256 left queue and 1.5 mW for the
-128x64 offset queue (estimates of the specification). The static IR drop limit is 2% of the supply on
-each rail, within the block alone; the parent's own drop adds to it.
+On the testbench's workload at 1.0 GHz, at TT, the block draws 75.3 mW (signoff-2). Of this, 58.1 mW
+is the ten SRAMs. That figure rests on their typical-only Liberty and on the specification's estimates
+of 3 mW for each 256x128 bank, 4 mW for the 64x256 left queue and 1.5 mW for the 128x64 offset queue,
+so it is an estimate. The logic takes the other 17.2 mW, 5.0 mW of it in the clock network, and
+leakage is 1.4 mW. The activity comes from a simulation without cell delays, so glitch power is left
+out.
+
+Two instances
+-------------
+
+Both instances use the same LEF, GDS, netlist and Liberty views, with no strap or parameter that
+tells them apart. Each needs its own ``clk``, ``rst_n`` and scan ports, so the two give the NPU 32
+scan chains.
+
+Two orientations keep the extractor streams on the north edge and the update-unit streams on the
+south edge: R0 (LEF ``N``) and the mirror about the vertical axis (``FN``). The flips about the
+horizontal axis (``FS``) and the rotation by 180 degrees (``S``) put the streams on the wrong edges.
+In ``FN`` the block's east and west ends change places:
+
+- ``lf_`` moves to the east end of the north edge (x 372.8 to 402.4 um of the placed block) and
+  ``ofs_`` to the west end of the south edge (x 20.9 to 59.2 um). ``rf_`` and ``cor_`` stay near the
+  middle, ``rf_`` then at x 173.9 to 186.4 um and ``cor_`` at 219.6 to 225.9 um.
+- ``scan_in`` is on the east edge and ``scan_out`` on the west edge.
+- In each supply pair VDD lies west of VSS instead of east of it, so the chip's straps must follow
+  each instance's own strap positions.
+- Mirroring moves a pin from x to 437.724 - x. The pins stand at 0.012 + 0.048k um, so mirrored
+  they stand at whole multiples of 0.048 um. They land on the platform's M5 tracks (offset 0.012 um,
+  pitch 0.048 um) when the ``FN`` instance's x origin is 0.012 um off the pitch, while an ``N``
+  instance needs its origin on the pitch.
+
+Timing and power are the same in both orientations.
+
+Scan
+----
+
+Every one of the 12,046 flip-flops is a scan flop in one of 16 chains, stitched by placement from
+``scan_in[k]`` on the west edge to ``scan_out[k]`` on the east edge (final-c4-16):
+
+===== ================= ================== ======
+Chain Scan in           Scan out           Length
+===== ================= ================== ======
+0     ``scan_in[0]``    ``scan_out[0]``    753
+1     ``scan_in[1]``    ``scan_out[1]``    753
+2     ``scan_in[2]``    ``scan_out[2]``    753
+3     ``scan_in[3]``    ``scan_out[3]``    753
+4     ``scan_in[4]``    ``scan_out[4]``    753
+5     ``scan_in[5]``    ``scan_out[5]``    753
+6     ``scan_in[6]``    ``scan_out[6]``    753
+7     ``scan_in[7]``    ``scan_out[7]``    753
+8     ``scan_in[8]``    ``scan_out[8]``    753
+9     ``scan_in[9]``    ``scan_out[9]``    753
+10    ``scan_in[10]``   ``scan_out[10]``   753
+11    ``scan_in[11]``   ``scan_out[11]``   753
+12    ``scan_in[12]``   ``scan_out[12]``   753
+13    ``scan_in[13]``   ``scan_out[13]``   753
+14    ``scan_in[14]``   ``scan_out[14]``   752
+15    ``scan_in[15]``   ``scan_out[15]``   752
+===== ================= ================== ======
+
+The kit's scan flop has only an inverted output, so a chain of odd length inverts its data and one
+of even length does not. The project's shift simulation pushed random bits through all 16 chains of
+the final netlist and saw each come out with that sense (``make check-scan`` on final-c4-16).
+
+Shift runs as follows:
+
+- ``scan_en`` high selects every flop's scan input and opens every clock gate, since it drives the
+  test enable of every ICG cell (139 in final-c4-16, ``make check-gating``).
+- ``clk`` runs at 100 MHz at most. The shift SDC times this mode at 10 ns with the budgets above.
+  With the kit's stock ICG model, OpenSTA passes no clock through a gate whose test enable is held
+  at 1, so a shift analysis on that model times only the 211 ungated registers. Sign-off times all
+  of them.
+- Each chain needs 753 clocks to load or unload. ``scan_en`` then goes low for the capture clocks
+  and high again for the next shift.
+- ``scan_en`` is held constant by both hand-off modes, so its own paths are timed in neither. The
+  flow times them with ten functional periods for setup and hold at the same edge, so ``scan_en``
+  must change at least 10 ns before the edge that first sees it, and never sooner after an edge
+  than the hold figure of the table above.
+
+During shift the tester holds ``scan_en`` high. ``rst_n`` and the stream inputs do not reach the
+chains and may stay at any value. The shift simulation held ``rst_n`` high and every stream input
+low. The stream outputs come from chain registers and toggle while the chains shift, so the
+neighbours must ignore them in test. The SRAMs are in no chain, and their enables come from chain
+registers through the arbiter, so they can read and write at random while the chains shift and keep
+no contents through a shift.
+
+Reset, streams and frames
+-------------------------
+
+The Aludra-DCS interface gives these rules in full, in its sections "Reset", "Frames" and
+"Ordering and flow control". In brief:
+
+- ``rst_n`` is synchronous and must be low for at least two clock cycles. The logic is reset three
+  cycles after the pin, and every ``tready`` falls one cycle before the logic behind it. The first
+  transfer into the block can complete at the fourth edge after the first edge at which ``rst_n`` is
+  high again.
+- When the block is reset alone while its neighbours keep running, the streams realign by themselves
+  only if the reset ends while all three streams are inside one frame. Otherwise the extractor and
+  the update unit restart all three streams at one common frame start, with the first beat offered
+  no earlier than the first edge at which ``rst_n`` is high again.
+- A configuration beat opens every frame on ``ofs_``, and the first beat of a frame on ``rf_`` and
+  ``lf_`` waits until that configuration has been taken.
+- ``rf_`` must never wait on ``lf_``, and the extractor must let ``rf_`` lead ``lf_`` by 2W - 64
+  pixels (448 pixels at W = 256). An extractor that sends both streams from one row buffer at the same
+  position deadlocks at pixel 64.
+- ``cor_`` may be stalled at any time without loss.
