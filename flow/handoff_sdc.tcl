@@ -55,7 +55,7 @@ proc recorder {mode} {
       "record \[dict get \[info frame -1\] line\] $command {*}\$args"]
   }
 
-  # Budgets counted from the mean arrival become plain numbers once the arrivals are known.
+  # Stand-ins for the helper
   $child eval {
     rename source tcl_source
     proc source {file} {
@@ -93,8 +93,12 @@ proc word {value} {
   list $value
 }
 
-proc is_number {value} {
-  string is double -strict $value
+# Driving cells on the data inputs only
+proc without_clock {words} {
+  lmap item $words {
+    expr {[dict exists $::handles $item] && [dict get $::handles $item] eq {[all_inputs]} ?
+          [handle {[all_inputs -no_clocks]}] : $item}
+  }
 }
 
 # The input delay of a port as the chip sees it: the budget plus the mean arrival, or the output
@@ -109,7 +113,7 @@ proc port_delay {command words} {
       set clock [lindex $words [incr i]]
     } elseif {$item in {-clock -reference_pin}} {
       lappend flags $item [lindex $words [incr i]]
-    } elseif {[string match -* $item] && ![is_number $item]} {
+    } elseif {[string match -* $item] && ![string is double -strict $item]} {
       lappend flags $item
     } else {
       lappend values $item
@@ -141,8 +145,7 @@ proc source_lines {} {
   return $lines
 }
 
-# Each command takes along the comment right above it, past the Tcl lines that chose it, and the
-# capitalized heading of its section.
+# Comments and headings above a command
 proc comment_above {lines line} {
   set block {}
   for {set i [expr {$line - 2}]} {$i >= 0} {incr i -1} {
@@ -176,10 +179,7 @@ proc write_mode {mode records path header budgets} {
   foreach record $records {
     lassign $record line command words
     if {$command eq "set_driving_cell"} {
-      set words [lmap item $words {
-        expr {[dict exists $::handles $item] && [dict get $::handles $item] eq {[all_inputs]} ?
-              [handle {[all_inputs -no_clocks]}] : $item}
-      }]
+      set words [without_clock $words]
     }
     set section [heading_above $lines $line]
     if {$command in {set_input_delay set_output_delay} && !$explained} {
@@ -216,8 +216,6 @@ proc write_mode {mode records path header budgets} {
 }
 
 # MEAN ARRIVAL WITHOUT PORT DELAYS
-# The functional constraints without their port delays set the drivers, loads, derates and case
-# analysis under which the arrivals are measured.
 set func [recorder func]
 set staging $::env(VIEWS_DIR)/handoff_staging.sdc
 set file [open $staging w]
@@ -225,10 +223,7 @@ foreach record $func {
   lassign $record line command words
   if {$command in {set_input_delay set_output_delay}} continue
   if {$command eq "set_driving_cell"} {
-    set words [lmap item $words {
-      expr {[dict exists $::handles $item] && [dict get $::handles $item] eq {[all_inputs]} ?
-            [handle {[all_inputs -no_clocks]}] : $item}
-    }]
+    set words [without_clock $words]
   }
   puts $file [join [lmap value [list $command {*}$words] { word $value }]]
 }
@@ -236,6 +231,7 @@ close $file
 set ::clock_tree_built 1
 read_sdc $staging
 
+# Arrivals by corner
 # The kit's ICG model passes no rising edge in OpenSTA while SE is held at 1, which would leave
 # the gated registers without arrivals in shift mode. The tree is the same in both modes, so the
 # arrivals of functional mode serve both.
