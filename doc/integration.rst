@@ -31,8 +31,8 @@ Constraints by mode        yes       ``aludra_dcs.func.sdc``, ``aludra_dcs.shift
 ========================== ========= ================================================
 
 The two Liberty files come from sessions with one corner loaded each (SS at 0.63 V and 100 C, FF),
-from the functional SDC without driving cells. The SPEF is the flow's extraction, which equals the one
-that sign-off reads but for its date line.
+from the functional SDC without driving cells. The SPEF is the flow's extraction, which for final-c4-16
+equals the one that sign-off read but for its date line.
 
 Clock
 -----

@@ -24,7 +24,9 @@ functional constraints without port delays and without a driving cell on ``clk``
     clock arrival at the registers from clk, slow: mean 355.7 ps, least 289.3, most 449.8, 12046 registers
     clock arrival at the registers from clk, fast: mean 223.1 ps, least 187.5, most 311.5, 12046 registers
 
-Sessions with one corner each gave the same means (355.68 and 223.11 ps). A session that read the
+Sessions with one corner each gave the same means (355.68 and 223.11 ps). The two-corner session
+warns that some FF arcs of the HAxp5, XNOR2 and XOR2 cells have no twin in the SS library
+(STA-1111), but the tree holds none of those cells. A session that read the
 project SDC itself, with its BUFx4 on ``clk``, gave 388.55 and 237.27 ps, exactly sign-off's figures
 in signoff-2, so the driver adds 32.9 ps at SS and 14.2 ps at FF. In shift mode the kit's ICG model
 passes no clock while SE is held at 1. A session on the shift SDC found a rising clock arrival at
