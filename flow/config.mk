@@ -42,8 +42,12 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/pre_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
 export FLOORPLAN_OUT = $(WORK_HOME)/objects/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)/floorplan
+# The outline was frozen with the RTL at 46% starting utilization in the 4:1 outline
+# (place-c4-5), and no flow change may move it.
 export FLOORPLAN_UTILIZATION = 0.46
 export FLOORPLAN_ASPECT = 4.0
+export DIE_AREA = 0 0 437.724 109.350
+export CORE_AREA = 1.080 1.080 436.644 108.270
 export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X = 1.08

@@ -2,4 +2,3 @@
 set ::env(FLOORPLAN_ODB) $::env(RESULTS_DIR)/1_synth.odb
 file mkdir $::env(FLOORPLAN_OUT)
 exec openroad -python -no_init -threads 1 -exit $::env(FLOW_DIR)/floorplan.py >@ stdout 2>@ stderr
-source $::env(FLOORPLAN_OUT)/area.tcl

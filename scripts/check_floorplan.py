@@ -79,13 +79,19 @@ def check_floorplan(block, target):
           f"within {100 * UTILIZATION_TOLERANCE:.0f} points")
 
 
-def check_outline(block, aspect):
+def check_outline(block, aspect, frozen_die, frozen_core):
     die = block.getDieArea()
     width = um(block, die.dx())
     height = um(block, die.dy())
     ratio = width / height
     check(abs(ratio / aspect - 1) <= ASPECT_TOLERANCE, "outline",
           f"die {width:.2f} x {height:.2f} um, {ratio:.3f}:1 with the long edges north and south")
+    core = block.getCoreArea()
+    for label, box, frozen in (("frozen die", die, frozen_die), ("frozen core", core, frozen_core)):
+        actual = [um(block, value) for value in (box.xMin(), box.yMin(), box.xMax(), box.yMax())]
+        moved = max(abs(a - f) for a, f in zip(actual, frozen))
+        check(moved < 0.0005, label, f"({' '.join(f'{v:.3f}' for v in actual)}) against "
+              f"({' '.join(f'{v:.3f}' for v in frozen)}) um")
 
 
 def check_macros(block, halo):
@@ -255,6 +261,7 @@ def main():
     parser.add_argument("--work", default="build/flow")
     parser.add_argument("--variant", default="base")
     parser.add_argument("--utilization", type=float, help="target in place of FLOORPLAN_UTILIZATION")
+    parser.add_argument("--die", help="frozen die in place of DIE_AREA, as 'x0 y0 x1 y1' in um")
     options = parser.parse_args()
 
     settings = read_config(options.config)
@@ -270,7 +277,9 @@ def main():
     _, floorplan = load(os.path.join(results, "2_floorplan.odb"))
     check_floorplan(floorplan, target)
     _, placed = load(os.path.join(results, "3_place.odb"))
-    check_outline(placed, float(settings["FLOORPLAN_ASPECT"]))
+    frozen_die = [float(value) for value in (options.die or settings["DIE_AREA"]).split()]
+    frozen_core = [float(value) for value in settings["CORE_AREA"].split()]
+    check_outline(placed, float(settings["FLOORPLAN_ASPECT"]), frozen_die, frozen_core)
     check_macros(placed, halo)
     check_pins(placed, plan["island"])
     check_chains(placed, int(settings["SCAN_CHAINS"]))

@@ -78,3 +78,10 @@ load_ff = 5.0
 figure = "points_per_cycle_at_8_channels"
 value = "bench_points_per_cycle * 8 / bench_channels_per_cycle"
 min = 0.4
+
+# OUTLINE
+# Frozen with the RTL: 46% starting utilization in the 4:1 outline gives a die of
+# 437.724 x 109.350 um (47,865.1 um2), so the routed block stays inside it.
+[[goal]]
+figure = "die_area_um2"
+max = 47866

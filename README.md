@@ -102,7 +102,7 @@ was seen to fail once on a bad input, as the run records say.
 
 | Check | Command | Bad input that made it fail |
 |---|---|---|
-| Floorplan and scan targets (utilization, outline, keep-outs, pin sides, macro orientation, chains, layers) | `make check-floorplan` | utilization target moved to 60% |
+| Floorplan and scan targets (utilization, frozen die and core, keep-outs, pin sides, macro orientation, chains, layers) | `make check-floorplan` | utilization target moved to 60%; frozen die given as 440 x 110 um |
 | Four-state reset simulation in Icarus: no output unknown after reset | `make fourstate` | a copy with `ofs_tready` undriven |
 | Clock skew and insertion delay, port registers within 30 ps of the mean at SS and FF | `make check-clock` | the stock tree (+61.7 ps) |
 | SLVT share of cells, at most 32% | `make check-vt` | a copy with 40% of cells swapped to SLVT |
