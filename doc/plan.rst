@@ -220,10 +220,59 @@ Every register group with an enable is clock-gated through ``dcs_clock_gate`` (t
 enable on ``scan_en``), and the enable of a group that has a reset includes the logic reset, so a gated
 group is reset like any other. Datapath registers have no reset; their valid bits do.
 
-The clock enters at the middle of the south edge. The tree is balanced from the root by the tree builder
-with a clock wire model on M5 and large buffers, so that the port registers at both ends and in the island
-arrive within 30 ps of each other. The SRAM clock pins are joined to the register tree after the tree is
-built.
+The clock enters at the middle of the south edge. The tree has three parts, and every register sees
+the same structure below the root:
+
+- The gate level. Every clock gate drives its registers directly, at most 12 of them within 24 um
+  (half perimeter). flow/pre_cts.tcl finds each ``dcs_clock_gate`` cell by its master, splits its
+  registers by location into such groups, and gives every further group a copy of the gate on the same
+  enable, test enable and clock, at the group's centre (ICGx3 for up to 6 registers, ICGx4 above). The
+  136 gates of the netlist become 1,421 (cts-c4-17). The 211 registers without a gate are grouped the
+  same way, and each of their 62 groups gets a tap buffer (BUFx4f) in place of a gate.
+- The top. The tree builder buffers the root net alone (``-clk_nets clk``), with the gate and tap
+  clock pins as its sinks and BUFx12f buffers. It builds an H-tree over 131 clusters of at most 12
+  sinks within 20 um, with 7 buffers on every path. A gated net gets no tree of its own.
+- The SRAMs. Each SRAM clock pin has a BUFx12f beside it, fed from the top one level above the net that
+  drives the gates nearest it, so the SRAM is clocked one buffer and one gate ahead of its registers.
+  That leaves room for the SRAM's 50 ps of input hold, and its address paths have about 250 ps of setup
+  margin to give.
+
+The scan chains are stitched again after the gate split, in order of each flop's clock group, so that
+neighbours on a chain share a gate and the shift path between them sees almost no skew. The chains
+still run west to east, 752 or 753 flops each.
+
+The targets and their reasons:
+
+======================================== =============== ==============================================
+Figure                                   Target          Reason
+======================================== =============== ==============================================
+Mean insertion delay at SS               at most 320 ps  7 BUFx12f stages of about 30 ps with their
+                                                         wire and one gate of about 50 ps; with 5% OCV
+                                                         each 100 ps of unshared clock path costs about
+                                                         10 ps of setup and of hold
+Spread between registers at SS           at most 70 ps   the clusters of the top differ in load and
+                                                         wire, and the gate level adds no depth
+Port registers from the mean, SS and FF  within 30 ps    the specification's 50 ps at sign-off, less
+                                                         the estimate's error on routed clock wire
+Clock-pin slew at TT                     under 50 ps     the specification's 60 ps with margin
+======================================== =============== ==============================================
+
+Clock wire follows the global router's rule: nets between clock buffers are routed on M4 to M7, and a
+net that drives gate or register clock pins takes the signal layers, mostly M2 and M3, like any other
+net. Those nets are kept short by the 12-pin and 20 to 24 um limits. Before the tree, the clock wire
+model was fitted to sign-off's extraction of the routed clock nets of final-c4-16 (signoff-2):
+
+====== ============================ =========================== ===========================
+Class  Flow estimate                Extraction (signoff-2)      Estimate at global route
+====== ============================ =========================== ===========================
+Trunk  16.6 ps per 100 um (M5)      22.9 ps per 100 um          0.78 of the estimate
+Leaf   28.0 ps per 100 um (signal)  42.6 ps per 100 um          0.73 of the estimate
+====== ============================ =========================== ===========================
+
+The placement estimate now models clock wire at 21.5 ohm and 0.157 fF per um, which matches the
+extracted trunk nets per um of Steiner length (flow/parasitics.tcl). Leaf nets keep the signal model,
+so the tree's leaf delays read low after the tree and are judged again on the global route, whose
+estimate is slightly pessimistic on clock nets (runs/2026-12-23-rc-correlation.rst).
 
 Throughput
 ----------

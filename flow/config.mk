@@ -66,12 +66,18 @@ export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
 # and their routed wire gave up to 149 ps of clock slew at TT against the limit of 60 (signoff-1).
 export CTS_CLUSTER_SIZE = 12
 export CTS_CLUSTER_DIAMETER = 20
+# The tree is built on the root net alone: every gate and tap below it drives its registers
+# directly (pre_cts.tcl), and a gated net left out of the list gets no tree of its own.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                  -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) -buf_list $(CTS_BUF_LIST) -clk_nets clk
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export DCS_SDC = $(SDC_FILE)
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 15
+# Sign-off's hold slack at FF was within -8.1 ps of the global-route estimate on 99% of the
+# endpoints under 30 ps (final-c4-16 against signoff-2).
+export HOLD_SLACK_MARGIN = 10
 
 # ROUTING AND REPORTS
 # Slew, setup and hold are repaired again on the global route's parasitics before detailed

@@ -1,6 +1,6 @@
 # SRAM CLOCK PINS
 # The SRAM clock pins leave the clock net during tree building, so that the tree builder
-# puts no SRAM on a macro tree of its own. post_cts.tcl hangs them on the register tree.
+# puts no SRAM on a macro tree of its own. post_cts.tcl hangs them on the tree.
 set block [ord::get_db_block]
 set ::sram_clocks {}
 foreach inst [$block getInsts] {
@@ -16,3 +16,139 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 utl::info FLW 903 "pre_cts: [llength $::sram_clocks] SRAM clock pins held back"
+
+# REGISTER GROUPS
+# Loads are split in two along the longer side of their box until a group has at most
+# gate_fanout pins within gate_span (half perimeter).
+set gate_fanout 12
+set gate_span [ord::microns_to_dbu 24]
+
+proc dcs_groups {loads fanout span} {
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set count [llength $loads]
+  if {$count <= $fanout && $width + $height <= $span} {
+    return [list $loads]
+  }
+  set parts [expr {max(2, ($count + $fanout - 1) / $fanout)}]
+  set first [expr {max(1, int(round(double($count) * ($parts / 2) / $parts)))}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
+  return [concat [dcs_groups [lrange $sorted 0 [expr {$first - 1}]] $fanout $span] \
+                 [dcs_groups [lrange $sorted $first end] $fanout $span]]
+}
+
+proc dcs_centre {loads} {
+  set x [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / [llength $loads]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 2}]] / [llength $loads]}]
+  return [list $x $y]
+}
+
+proc dcs_clock_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  return $loads
+}
+
+# CLOCK GATE SPLIT
+# Every clock gate drives its registers directly, so every gated branch has the same depth and
+# the tree balances the gates' clock pins alone. A gate with a larger group gets a copy for each
+# further group, on the same enable, test enable and clock, placed at that group's centre. The
+# drive strength follows the group's size.
+proc dcs_gate_master {count} {
+  set name [expr {$count <= 6 ? "ICGx3_ASAP7_75t_L" : "ICGx4_ASAP7_75t_L"}]
+  return [[ord::get_db] findMaster $name]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set gate_count 0
+foreach gate $gates {
+  set gclk [[$gate findITerm GCLK] getNet]
+  if {$gclk eq "NULL"} {
+    continue
+  }
+  set groups [dcs_groups [dcs_clock_loads $gclk] $gate_fanout $gate_span]
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    set group [lindex $groups $index]
+    if {$index == 0} {
+      set driver $gate
+      set net $gclk
+      $driver swapMaster [dcs_gate_master [llength $group]]
+    } else {
+      set driver [odb::dbInst_create $block [dcs_gate_master [llength $group]] "[$gate getName]_$index"]
+      set net [odb::dbNet_create $block "[$gclk getName]_$index"]
+      $net setSigType CLOCK
+      foreach pin {CLK ENA SE} {
+        [$driver findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      [$driver findITerm GCLK] connect $net
+      foreach load $group {
+        [lindex $load 0] disconnect
+        [lindex $load 0] connect $net
+      }
+    }
+    lassign [dcs_centre $group] x y
+    $driver setLocation [expr {$x - [[$driver getMaster] getWidth] / 2}] [expr {$y - [[$driver getMaster] getHeight] / 2}]
+    $driver setPlacementStatus PLACED
+    incr gate_count
+  }
+}
+utl::info FLW 922 "pre_cts: [llength $gates] clock gates split into $gate_count, at most $gate_fanout registers each"
+
+# UNGATED REGISTER TAPS
+# Registers without a clock gate are grouped in the same way, and each group gets a buffer at
+# its centre in place of a gate, so that the root net carries only gate-level pins.
+set tap_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set root [$block findNet clk]
+set registers {}
+foreach load [dcs_clock_loads $root] {
+  set master [[[[lindex $load 0] getInst] getMaster] getName]
+  if {![string match ICG* $master]} {
+    lappend registers $load
+  }
+}
+set taps 0
+foreach group [dcs_groups $registers $gate_fanout $gate_span] {
+  set tap [odb::dbInst_create $block $tap_master clkbuf_tap_$taps]
+  set net [odb::dbNet_create $block clknet_tap_$taps]
+  $net setSigType CLOCK
+  [$tap findITerm A] connect $root
+  [$tap findITerm Y] connect $net
+  foreach load $group {
+    [lindex $load 0] disconnect
+    [lindex $load 0] connect $net
+  }
+  lassign [dcs_centre $group] x y
+  $tap setLocation [expr {$x - [$tap_master getWidth] / 2}] [expr {$y - [$tap_master getHeight] / 2}]
+  $tap setPlacementStatus PLACED
+  incr taps
+}
+utl::info FLW 923 "pre_cts: [llength $registers] ungated registers on $taps tap buffers"
+
+# SCAN CHAINS BY CLOCK GROUP
+set ::scan_group_centres {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && $net ne $root} {
+    set loads [dcs_clock_loads $net]
+    if {[llength $loads]} {
+      dict set ::scan_group_centres [$net getName] [dcs_centre $loads]
+    }
+  }
+}
+source $::env(FLOW_DIR)/scan_stitch.tcl
+
+# ENABLE NETS
+# The copies load each enable and test enable with more pins and longer wire.
+estimate_parasitics -placement
+repair_design
