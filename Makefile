@@ -1,10 +1,12 @@
 NUM_CORES ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 BUILD ?= build/flow
-STAMPS := $(BUILD)/stamps
+# A variant other than base builds beside it, with stamps of its own.
+FLOW_VARIANT ?= base
+STAMPS := $(BUILD)/stamps$(if $(filter-out base,$(FLOW_VARIANT)),-$(FLOW_VARIANT))
 CONFIG := $(CURDIR)/flow/config.mk
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(abspath $(BUILD)) \
-       NUM_CORES=$(NUM_CORES)
+       NUM_CORES=$(NUM_CORES) FLOW_VARIANT=$(FLOW_VARIANT)
 OPENROAD ?= openroad
 
 .PHONY: synth floorplan place cts route final eco views check-floorplan FORCE
@@ -21,7 +23,7 @@ SYNTH_INPUTS := $(sort $(wildcard rtl/*.sv)) constraints/aludra_dcs.sdc flow/con
 FLOORPLAN_INPUTS := flow/floorplan.py flow/pre_floorplan.tcl flow/scan_replace.tcl flow/pins.tcl \
                     flow/macros.tcl flow/pdn.tcl flow/parasitics.tcl
 PLACE_INPUTS := flow/scan_stitch.tcl
-CTS_INPUTS := flow/pre_cts.tcl flow/post_cts.tcl
+CTS_INPUTS := flow/pre_cts.tcl flow/post_cts.tcl flow/scan_stitch.tcl
 ROUTE_INPUTS := flow/pre_grt.tcl
 FINAL_INPUTS :=
 
@@ -129,15 +131,15 @@ views-update:
 # FLOORPLAN AND SCAN CHECK
 check-floorplan: $(STAMPS)/place.done
 	$(OPENROAD) -python -no_init -threads 1 -exit scripts/check_floorplan.py \
-	  --config flow/config.mk --work $(BUILD)
+	  --config flow/config.mk --work $(BUILD) --variant $(FLOW_VARIANT)
 
 # OWN CHECKS
 # Clock arrivals after the tree, one corner a session. The others read the final database,
 # or CHECK_ODB where given.
-CHECK_ODB ?= $(BUILD)/results/asap7/aludra_dcs/base/6_final.odb
+CHECK_ODB ?= $(BUILD)/results/asap7/aludra_dcs/$(FLOW_VARIANT)/6_final.odb
 CHECK_RUN = $(OPENROAD) -python -no_init -threads 1 -exit
 SCAN := $(BUILD)/scan
-SCAN_CHAINS_REPORT := $(BUILD)/reports/asap7/aludra_dcs/base/scan_chains.txt
+SCAN_CHAINS_REPORT := $(BUILD)/reports/asap7/aludra_dcs/$(FLOW_VARIANT)/scan_chains.txt
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
 .PHONY: check-clock check-vt check-gating check-cells check-scan checks
@@ -183,7 +185,7 @@ cases:
 # database and the floorplan check. Each signoff run gets its own output folder.
 SIGNOFF_CONFIG := signoff/aludra_dcs.toml
 SIGNOFF_OUT := build/signoff-ci
-PLACED_ODB := $(BUILD)/results/asap7/aludra_dcs/base/3_place.odb
+PLACED_ODB := $(BUILD)/results/asap7/aludra_dcs/$(FLOW_VARIANT)/3_place.odb
 
 test-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(SIGNOFF_OUT)/function
