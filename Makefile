@@ -143,10 +143,16 @@ SCAN_CHAINS_REPORT := $(BUILD)/reports/asap7/aludra_dcs/$(FLOW_VARIANT)/scan_cha
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
 .PHONY: check-clock check-vt check-gating check-cells check-scan checks
-check-clock: $(STAMPS)/cts.done
-	for corner in slow fast; do \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_clock_tree.tcl RUN_LOG_NAME_STEM=check_clock_$$corner \
-	    CORNERS=$$corner CLOCK_ODB=4_cts.odb CLOCK_SDC=4_cts.sdc SIGNOFF_MODE=func || exit 1; \
+# CLOCK_STAGE=grt judges the tree on the global route's parasitics. The typical corner judges the
+# clock-pin slew.
+CLOCK_STAGE ?= cts
+CLOCK_STAGE_FILES = $(if $(filter grt,$(CLOCK_STAGE)),CLOCK_ODB=5_1_grt.odb CLOCK_SDC=5_1_grt.sdc \
+                    CLOCK_PARASITICS=global_route,CLOCK_ODB=4_cts.odb CLOCK_SDC=4_cts.sdc)
+check-clock: $(STAMPS)/$(CLOCK_STAGE:grt=route).done
+	for corner in slow fast typical; do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_clock_tree.tcl RUN_LOG_NAME_STEM=check_clock_$(CLOCK_STAGE)_$$corner \
+	    CORNERS=$$corner $(CLOCK_STAGE_FILES) SIGNOFF_MODE=func \
+	    TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' || exit 1; \
 	done
 
 check-vt: $(STAMPS)/final.done
@@ -217,11 +223,16 @@ fourstate:
 
 # SIGN-OFF
 # From a clean checkout: the flow to GDS, sign-off's extraction of the routed block, the ECO round
-# on those parasitics, the hand-off views, the whole sign-off run on the ECO's layout, and the
-# project's own checks.
+# on those parasitics, the hand-off views, the whole sign-off run on the ECO's layout, recorded in
+# runs/signoff.csv, and the project's own checks. The ECO round of variant base is eco.
+SIGNOFF_ECO = $(if $(filter base,$(FLOW_VARIANT)),eco,$(FLOW_VARIANT)_eco)
+SIGNOFF_PARASITICS := build/signoff-parasitics$(if $(filter-out base,$(FLOW_VARIANT)),-$(FLOW_VARIANT))
+
 signoff: final
-	signoff run $(SIGNOFF_CONFIG) --only parasitics -j $(NUM_CORES) --out build/signoff/parasitics
-	$(MAKE) eco ECO_PARASITICS=build/signoff/parasitics/parasitics
-	$(MAKE) views
-	signoff run $(SIGNOFF_CONFIG) -D variant=eco -j $(NUM_CORES)
-	$(MAKE) checks fourstate check-floorplan CHECK_ODB=$(BUILD)/results/asap7/aludra_dcs/eco/6_final.odb
+	signoff run $(SIGNOFF_CONFIG) --only parasitics -D variant=$(FLOW_VARIANT) -D flow=$(FLOW_VARIANT) \
+	  -j $(NUM_CORES) --out $(SIGNOFF_PARASITICS)
+	$(MAKE) eco ECO_INPUT_VARIANT=$(FLOW_VARIANT) ECO_VARIANT=$(SIGNOFF_ECO) \
+	  ECO_PARASITICS=$(SIGNOFF_PARASITICS)/parasitics
+	$(MAKE) views VIEWS_VARIANT=$(SIGNOFF_ECO)
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(SIGNOFF_ECO) -D flow=$(FLOW_VARIANT) -j $(NUM_CORES) --record
+	$(MAKE) checks fourstate check-floorplan CHECK_ODB=$(BUILD)/results/asap7/aludra_dcs/$(SIGNOFF_ECO)/6_final.odb

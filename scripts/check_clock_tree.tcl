@@ -2,12 +2,16 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(CLOCK_ODB) $::env(CLOCK_SDC)
 
 set port_limit 30.0                ;# ps from the mean, at every corner
+set slew_limit 60.0                ;# ps at register and gate clock pins, judged at the typical corner
 set corner [lindex $::env(CORNERS) 0]
 set ::clock_tree_built 1
 read_sdc $::env(DCS_SDC)
 if {[info exists ::env(CLOCK_SPEF)] && [file exists $::env(CLOCK_SPEF)]} {
   read_spef $::env(CLOCK_SPEF)
   set parasitics "extracted"
+} elseif {[info exists ::env(CLOCK_PARASITICS)] && $::env(CLOCK_PARASITICS) eq "global_route"} {
+  estimate_parasitics -global_routing
+  set parasitics "estimated from the global route"
 } else {
   estimate_parasitics -placement
   set parasitics "estimated from placement"
@@ -96,6 +100,33 @@ if {!$count} {
 set verdict [expr {abs($worst) <= $port_limit ? "pass" : "FAIL"}]
 puts [format "%s  port registers: %d, worst %+.1f ps from the mean at %s, limit %.0f ps" \
   $verdict $count $worst $worst_name $port_limit]
-if {$verdict ne "pass"} {
+
+# CLOCK PIN SLEW
+set slowest 0.0
+set slowest_pin ""
+set over 0
+foreach pin [all_registers -clock_pins] {
+  set slew 0.0
+  foreach vertex [$pin vertices] {
+    foreach rf {rise fall} {
+      set slew [expr {max($slew, [sta::time_sta_ui [$vertex slew $rf max]])}]
+    }
+  }
+  if {$slew > $slew_limit} {
+    incr over
+  }
+  if {$slew > $slowest} {
+    set slowest $slew
+    set slowest_pin [get_full_name $pin]
+  }
+}
+if {$corner eq "typical"} {
+  set slew_verdict [expr {$slowest <= $slew_limit ? "pass" : "FAIL"}]
+} else {
+  set slew_verdict "info"
+}
+puts [format "%s  clock pin slew: worst %.1f ps at %s, %d pins over %.0f ps" \
+  $slew_verdict $slowest $slowest_pin $over $slew_limit]
+if {$verdict ne "pass" || $slew_verdict eq "FAIL"} {
   exit 1
 }

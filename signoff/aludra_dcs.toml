@@ -4,12 +4,13 @@ design = "design.json"
 # The flat block has about 60,000 cells, so every tool gets three times its default time.
 patience = 3
 
-# The flow variant whose layout is judged: base after the route, eco after the ECO round
+# The layout judged (variant: the route's or the ECO round's) and the flow run that synthesized it
 [vars]
 variant = "base"
+flow = "base"
 
 [files]
-synth = "build/flow/results/asap7/aludra_dcs/base/1_2_yosys.v"
+synth = "build/flow/results/asap7/aludra_dcs/$flow/1_2_yosys.v"
 odb = "build/flow/results/asap7/aludra_dcs/$variant/6_final.odb"
 gds = "build/flow/results/asap7/aludra_dcs/$variant/6_final.gds"
 
