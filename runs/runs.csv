@@ -43,3 +43,8 @@ signoff-2,sign-off,1.5,0,-6.0,0,0,9876,62392,full signoff run on final-c4-16: 23
 eco-c4-16,ECO (stopped),10.0,0.0,15.0,,682,,,on signoff-2's SPEF: 48 slew buffers, 33 clock nets split, 699 hold buffers, setup +10.0 and hold +15.0 ps before rerouting 1667 nets; route attempt 1 stopped on DRT-1231 in iteration 2 (682 markers after iteration 1); the retry left 22012 after its iteration 0 and was stopped
 signoff-2b,sign-off,1.5,0,-6.0,0,0,9876,62392,signoff-2 repeated with --record after the pending rows for ir and routing were removed: SIGNOFF OPEN; 25 pass; open slack, clocks, electrical; figures equal signoff-2's
 views-c4-16,hand-off views,,,,,,,,SS and FF Liberty (one corner a session) and LEF from final-c4-16; cor_tvalid clock-to-output 641 ps SS and 404 ps FF
+place-c4-17,placement,,,,,,,,frozen die 437.724 x 109.350 um and core 435.564 x 107.190 um as numbers; 46.0% at floorplan (synthesized cells); check-floorplan passes; 16 chains of 752-753 flops
+cts-c4-17a,clock tree (variant t1),,,,,,,,136 gates split into 1415 of at most 12 registers and 58 taps for 211 ungated registers; root net alone buffered: 7 BUFx12f on every path; check-clock mean 299.1 ps SS and 47.7 ps first to last; hold repair at its limit (5861 buffers over 9147 endpoints)
+cts-c4-17b,clock tree (probe t2),,,,,,,,cts-c4-17a with the chains stitched by clock group; stopped before hold repair: at FF under 10 ps 1308 SRAM inputs 366 port registers 351 scan inputs 134 other
+cts-c4-17,clock tree,18.8,0.0,8.9,,,,,variant c5 from synthesis: 1421 gates and 62 taps; SRAM clocks one level up; clock wire fitted to extraction; hold margin 10 ps; 1783 hold buffers; check-clock mean 289.8 ps SS and 62.9 ps first to last; port registers -20.2 ps SS and -17.4 ps FF
+grt-c4-17,global route,15.3,0.0,,0,,,54400,no overflow (M6 25.2%); 680216 um; repair 163 slew buffers (15% margin) 30 setup 77+1 hold; 7.3 min on 8 threads; check-clock on the global route: port registers -34.8 ps SS (own window 30 fails) -27.3 TT -25.8 FF; clock-pin slew 41.8 ps TT none over 60
