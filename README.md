@@ -104,7 +104,7 @@ was seen to fail once on a bad input, as the run records say.
 |---|---|---|
 | Floorplan and scan targets (utilization, frozen die and core, keep-outs, pin sides, macro orientation, chains, layers) | `make check-floorplan` | utilization target moved to 60%; frozen die given as 440 x 110 um |
 | Four-state reset simulation in Icarus: no output unknown after reset | `make fourstate` | a copy with `ofs_tready` undriven |
-| Clock skew and insertion delay, port registers within 30 ps of the mean at SS and FF | `make check-clock` | the stock tree (+61.7 ps) |
+| Clock skew and insertion delay, port registers within 30 ps of the mean at SS, TT and FF, clock-pin slew within 60 ps at TT | `make check-clock`, with `CLOCK_STAGE=grt` on the global route | the stock tree (+61.7 ps); final-c4-16 with sign-off's TT parasitics (172.6 ps, 326 pins over 60) |
 | SLVT share of cells, at most 32% | `make check-vt` | a copy with 40% of cells swapped to SLVT |
 | Registers behind clock gates | `make check-gating` | a copy with the gates removed |
 | Placed cells against the planned 50,000 | `make check-cells` | a copy with 100,001 extra buffers |
