@@ -85,18 +85,39 @@ $(STAMPS)/final.done: $(STAMPS)/final.sha $(STAMPS)/route.done
 	touch $@
 
 # ECO
-# The round runs on the routed database and writes the fill stage of the eco variant, which
-# the flow's final report and GDS steps finish. Sign-off's parasitics are read where they exist.
-ECO_RESULTS := $(BUILD)/results/asap7/aludra_dcs/eco
+# The round runs on the routed block of ECO_INPUT_VARIANT in two sessions: repair writes
+# 6_eco_preroute.odb, and route starts from it, so that eco-route can repeat the route alone. Both
+# write into ECO_VARIANT, whose fill stage the flow's final report and GDS steps finish. Sign-off's
+# parasitics are read where they exist.
+ECO_INPUT_VARIANT ?= base
+ECO_VARIANT ?= eco
+ECO_RESULTS := $(BUILD)/results/asap7/aludra_dcs/$(ECO_VARIANT)
 ECO_PARASITICS ?= build/signoff/aludra_dcs/parasitics
+ECO_STAMP := $(STAMPS)/$(ECO_VARIANT).done
+ECO_RUN = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+          ECO_INPUT_DIR=$(abspath $(BUILD)/results/asap7/aludra_dcs/$(ECO_INPUT_VARIANT)) \
+          ECO_INPUT_REPORTS=$(abspath $(BUILD)/reports/asap7/aludra_dcs/$(ECO_INPUT_VARIANT)) \
+          ECO_RESULTS_DIR=$(abspath $(ECO_RESULTS)) ECO_PARASITICS=$(abspath $(ECO_PARASITICS))
+ECO_REPAIR = $(ECO_RUN) ECO_STEP=repair RUN_LOG_NAME_STEM=6_eco_repair
+ECO_ROUTE = $(ECO_RUN) ECO_STEP=route RUN_LOG_NAME_STEM=6_eco_route
+ECO_FINISH = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
-eco: $(STAMPS)/eco.done
+.PHONY: eco-repair eco-route
+eco: $(ECO_STAMP)
 
-$(STAMPS)/eco.done: $(STAMPS)/final.done flow/eco.tcl
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco \
-	  ECO_RESULTS_DIR=$(abspath $(ECO_RESULTS)) ECO_PARASITICS=$(abspath $(ECO_PARASITICS))
-	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+$(ECO_STAMP): $(STAMPS)/final.done flow/eco.tcl
+	$(ECO_REPAIR)
+	$(ECO_ROUTE)
+	$(ECO_FINISH)
 	touch $@
+
+# The steps alone, on whatever the input variant holds.
+eco-repair:
+	$(ECO_REPAIR)
+
+eco-route:
+	$(ECO_ROUTE)
+	$(ECO_FINISH)
 
 # HAND-OFF VIEWS
 # The views come from the routed block of VIEWS_VARIANT, by default the ECO round's, and land in

@@ -1,267 +1,348 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
-set block [ord::get_db_block]
 
-# TIMING WITH SIGN-OFF PARASITICS
-# Sign-off's own SPEF is read where it exists, one file for each corner, else the routed
-# database is estimated from placement.
-set ::clock_tree_built 1
-read_sdc $::env(DCS_SDC)
-set spef_found 0
-foreach corner $::env(CORNERS) {
-  set spef [file join $::env(ECO_PARASITICS) $corner.spef]
-  # Sign-off names its corners after the kit's libraries.
-  if {![file exists $spef]} {
-    set spef [file join $::env(ECO_PARASITICS) [dict get {slow SS fast FF} $corner].spef]
-  }
-  if {[file exists $spef]} {
-    read_spef -corner $corner $spef
-    incr spef_found
-  }
-}
-if {$spef_found == 0} {
-  utl::warn FLW 910 "eco: no sign-off parasitics in $::env(ECO_PARASITICS), estimated from placement"
-  estimate_parasitics -placement
-} elseif {$spef_found != [llength $::env(CORNERS)]} {
-  utl::error FLW 911 "eco: sign-off parasitics for only $spef_found of the corners $::env(CORNERS)"
-}
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+# The round runs in two sessions. Repair reads the routed block of the input variant and writes
+# 6_eco_preroute.odb. Route starts from that database in a session of its own, so that the route
+# can be repeated without the repair (make eco-route).
+if {$::env(ECO_STEP) eq "repair"} {
+  set ::env(RESULTS_DIR) $::env(ECO_INPUT_DIR)
+  load_design 6_final.odb 6_final.sdc
+  set block [ord::get_db_block]
 
-# REPAIR
-# Slew and capacitance first: sign-off found long transitions on the clock gates' enables.
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-remove_fillers
-global_route -start_incremental
-set_dont_use $::env(DONT_USE_CELLS)
-unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
-repair_design -verbose
+  # TIMING WITH SIGN-OFF PARASITICS
+  # Sign-off's own SPEF is read where it exists, one file for each corner, else the routed
+  # database is estimated from placement.
+  set ::clock_tree_built 1
+  read_sdc $::env(DCS_SDC)
+  set spef_found 0
+  foreach corner $::env(CORNERS) {
+    set spef [file join $::env(ECO_PARASITICS) $corner.spef]
+    # Sign-off names its corners after the kit's libraries.
+    if {![file exists $spef]} {
+      set spef [file join $::env(ECO_PARASITICS) [dict get {slow SS fast FF} $corner].spef]
+    }
+    if {[file exists $spef]} {
+      read_spef -corner $corner $spef
+      incr spef_found
+    }
+  }
+  if {$spef_found == 0} {
+    utl::warn FLW 910 "eco: no sign-off parasitics in $::env(ECO_PARASITICS), estimated from placement"
+    estimate_parasitics -placement
+  } elseif {$spef_found != [llength $::env(CORNERS)]} {
+    utl::error FLW 911 "eco: sign-off parasitics for only $spef_found of the corners $::env(CORNERS)"
+  }
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
 
-# CLOCK NETS
-# repair_design leaves clock nets alone, and the tree's wire model (M5) underestimates the routed
-# clock wire: at global route of cts-c4-15 four leaf buffers of the register tree had 320 to 356 ps
-# of input slew at SS, and in signoff-1 leaves of up to 37 x 32 um gave 149 ps at TT on register
-# clock pins (limit 60). A clock net with a register or gate clock pin over 75 ps, or a buffer
-# input over 250 ps, at SS is split in two along its longer side: the half away from the driver
-# gets a copy of the driving buffer at its centre, fed from the driver's own input, so that both
-# halves keep the same depth. Each net is split once: the split nets have no extracted
-# parasitics until the round is routed.
-set ::dcs_split_nets {}
-proc dcs_load_slew {pin} {
-  set worst 0.0
-  foreach vertex [$pin vertices] {
-    foreach rf {rise fall} {
-      set worst [expr {max($worst, [sta::time_sta_ui [$vertex slew $rf max]])}]
-    }
+  # REPAIR
+  # Slew and capacitance first: sign-off found long transitions on the clock gates' enables.
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
-  return $worst
-}
-proc dcs_split_clock_net {block net_name driver} {
-  set net [$block findNet $net_name]
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [$iterm getAvgXY] found x y
-      lappend loads [list $iterm $x $y]
-    }
-  }
-  if {[llength $loads] < 2} {
-    return 0
-  }
-  set xs [lmap load $loads {lindex $load 1}]
-  set ys [lmap load $loads {lindex $load 2}]
-  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= \
-                  ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
-  set sorted [lsort -real -index $axis $loads]
-  set half [expr {[llength $sorted] / 2}]
-  set low [lrange $sorted 0 [expr {$half - 1}]]
-  set high [lrange $sorted $half end]
-  lassign [[$driver findITerm Y] getAvgXY] found dx dy
-  set driver_side [expr {$axis == 1 ? $dx : $dy}]
-  set middle [lindex [lindex $sorted $half] $axis]
-  set far [expr {$driver_side < $middle ? $high : $low}]
-  set cx [expr {int([tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / [llength $far])}]
-  set cy [expr {int([tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / [llength $far])}]
-  set index [llength $::dcs_split_nets]
-  set copy [odb::dbInst_create $block [$driver getMaster] eco_clkbuf_$index]
-  $copy setLocation $cx $cy
-  $copy setPlacementStatus PLACED
-  set copy_net [odb::dbNet_create $block eco_clknet_$index]
-  $copy_net setSigType CLOCK
-  [$copy findITerm A] connect [[$driver findITerm A] getNet]
-  [$copy findITerm Y] connect $copy_net
-  foreach load $far {
-    set iterm [lindex $load 0]
-    $iterm disconnect
-    $iterm connect $copy_net
-  }
-  lappend ::dcs_split_nets $net_name
-  return 1
-}
-for {set round 1} {$round <= 1} {incr round} {
-  set splits {}
-  foreach cell [get_cells -filter "ref_name =~ BUFx12f*"] {
-    set driver [sta::sta_to_db_inst $cell]
-    set output [[$driver findITerm Y] getNet]
-    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
-      continue
-    }
-    set worst_register 0.0
-    set worst_buffer 0.0
-    foreach load_pin [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $cell]/Y]] -filter "direction == input"] {
-      set slew [dcs_load_slew $load_pin]
-      set master [[sta::sta_to_db_inst [get_cells -of_objects $load_pin]] getMaster]
-      if {[string match BUF* [$master getName]]} {
-        set worst_buffer [expr {max($worst_buffer, $slew)}]
-      } else {
-        set worst_register [expr {max($worst_register, $slew)}]
-      }
-    }
-    if {$worst_register > 75.0 || $worst_buffer > 250.0} {
-      lappend splits [list [$output getName] $driver $worst_register $worst_buffer]
-    }
-  }
-  foreach split $splits {
-    lassign $split net_name driver worst_register worst_buffer
-    if {[dcs_split_clock_net $block $net_name $driver]} {
-      utl::info FLW 920 [format "eco: round %d, clock net %s split (register pins %.0f ps, buffer inputs %.0f ps at SS)" \
-        $round $net_name $worst_register $worst_buffer]
-    }
-  }
-  utl::info FLW 921 "eco: round $round, [llength $splits] clock nets split"
-  if {![llength $splits]} {
-    break
-  }
-}
-
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
-# A round adds at most 2% of the cells in hold buffers, so that the channels take them without
-# moving the routed neighbours.
-if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 2 -verbose} message]} {
-  utl::warn FLW 913 "eco: hold repair stopped: $message"
-}
-
-# The threshold flavours of a cell share one layout, so a swap between them changes no pin.
-proc dcs_footprint {master} {
-  regsub {_ASAP7_75t_(SL|L|R)$} $master {} footprint
-  return $footprint
-}
-
-# Unchanged cells and threshold swaps are locked around legalization, so that only new and
-# resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] && \
-      [dcs_footprint [lindex [dict get $before $name] 0]] eq [dcs_footprint [[$inst getMaster] getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# TOUCHED NETS
-# A net whose pins changed footprint, moved or are new loses its wires, so that the router
-# connects it afresh. Threshold swaps keep their wires.
-set touched {}
-set swaps 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]} {
-    lassign [dict get $before $name] master location
-    if {$location eq [$inst getLocation] && [dcs_footprint $master] eq [dcs_footprint [[$inst getMaster] getName]]} {
-      if {$master ne [[$inst getMaster] getName]} {
-        incr swaps
-      }
-      continue
-    }
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-# Clock nets that lost half their loads to a copy of their driver are routed again.
-foreach name $::dcs_split_nets {
-  set net [$block findNet $name]
-  dict set touched [$net getName] $net
-}
-# Nets named in the router's remaining markers are routed again as well.
-set drc_report [file join $::env(REPORTS_DIR) 5_route_drc.rpt]
-if {[file exists $drc_report]} {
-  set report [open $drc_report]
-  foreach name [regexp -all -inline {net:(\S+)} [read $report]] {
-    if {[string match net:* $name]} continue
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      set net [$block findNet [string map {\\ {}} $name]]
-    }
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-  close $report
-}
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-utl::info FLW 912 "eco: [dict size $touched] nets rerouted, $swaps threshold swaps keep their wires"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-
-# ROUTING AND FILL
-# The router can stop on a pin that has lost its access point (DRT-1231), also on nets that
-# the round did not touch. The wires of those pins' nets are then destroyed as well and the
-# route starts again, up to three times.
-set_propagated_clock [all_clocks]
-for {set attempt 1} {1} {incr attempt} {
-  set route_log [file join $::env(REPORTS_DIR) eco_route_$attempt.log]
-  set route [list detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
-  set failed [catch {tee -file $route_log $route} message]
-  if {!$failed} {
-    break
-  }
-  set report [open $route_log]
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $report]]
-  close $report
-  if {$attempt == 3 || ![llength $pins]} {
-    utl::error FLW 914 "eco: detailed route failed in attempt $attempt: $message"
-  }
+  remove_fillers
   global_route -start_incremental
-  foreach {match pin_name} $pins {
-    set slash [string last / $pin_name]
-    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-      utl::error FLW 916 "eco: no instance for pin $pin_name"
+  set_dont_use $::env(DONT_USE_CELLS)
+  unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+  repair_design -verbose
+
+  # CLOCK NETS
+  # repair_design leaves clock nets alone, and the tree's wire model (M5) underestimates the routed
+  # clock wire: at global route of cts-c4-15 four leaf buffers of the register tree had 320 to 356 ps
+  # of input slew at SS, and in signoff-1 leaves of up to 37 x 32 um gave 149 ps at TT on register
+  # clock pins (limit 60). A clock net with a register or gate clock pin over 75 ps, or a buffer
+  # input over 250 ps, at SS is split in two along its longer side: the half away from the driver
+  # gets a copy of the driving buffer at its centre, fed from the driver's own input, so that both
+  # halves keep the same depth. Each net is split once: the split nets have no extracted
+  # parasitics until the round is routed.
+  set ::dcs_split_nets {}
+  proc dcs_load_slew {pin} {
+    set worst 0.0
+    foreach vertex [$pin vertices] {
+      foreach rf {rise fall} {
+        set worst [expr {max($worst, [sta::time_sta_ui [$vertex slew $rf max]])}]
+      }
     }
-    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-    utl::info FLW 915 "eco: attempt $attempt stopped on $pin_name, net [$net getName] rerouted"
+    return $worst
+  }
+  proc dcs_split_clock_net {block net_name driver} {
+    set net [$block findNet $net_name]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $iterm $x $y]
+      }
+    }
+    if {[llength $loads] < 2} {
+      return 0
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= \
+                    ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+    set sorted [lsort -real -index $axis $loads]
+    set half [expr {[llength $sorted] / 2}]
+    set low [lrange $sorted 0 [expr {$half - 1}]]
+    set high [lrange $sorted $half end]
+    lassign [[$driver findITerm Y] getAvgXY] found dx dy
+    set driver_side [expr {$axis == 1 ? $dx : $dy}]
+    set middle [lindex [lindex $sorted $half] $axis]
+    set far [expr {$driver_side < $middle ? $high : $low}]
+    set cx [expr {int([tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / [llength $far])}]
+    set cy [expr {int([tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / [llength $far])}]
+    set index [llength $::dcs_split_nets]
+    set copy [odb::dbInst_create $block [$driver getMaster] eco_clkbuf_$index]
+    $copy setLocation $cx $cy
+    $copy setPlacementStatus PLACED
+    set copy_net [odb::dbNet_create $block eco_clknet_$index]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    [$copy findITerm Y] connect $copy_net
+    foreach load $far {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    lappend ::dcs_split_nets $net_name
+    return 1
+  }
+  for {set round 1} {$round <= 1} {incr round} {
+    set splits {}
+    foreach cell [get_cells -filter "ref_name =~ BUFx12f*"] {
+      set driver [sta::sta_to_db_inst $cell]
+      set output [[$driver findITerm Y] getNet]
+      if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+        continue
+      }
+      set worst_register 0.0
+      set worst_buffer 0.0
+      foreach load_pin [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $cell]/Y]] -filter "direction == input"] {
+        set slew [dcs_load_slew $load_pin]
+        set master [[sta::sta_to_db_inst [get_cells -of_objects $load_pin]] getMaster]
+        if {[string match BUF* [$master getName]]} {
+          set worst_buffer [expr {max($worst_buffer, $slew)}]
+        } else {
+          set worst_register [expr {max($worst_register, $slew)}]
+        }
+      }
+      if {$worst_register > 75.0 || $worst_buffer > 250.0} {
+        lappend splits [list [$output getName] $driver $worst_register $worst_buffer]
+      }
+    }
+    foreach split $splits {
+      lassign $split net_name driver worst_register worst_buffer
+      if {[dcs_split_clock_net $block $net_name $driver]} {
+        utl::info FLW 920 [format "eco: round %d, clock net %s split (register pins %.0f ps, buffer inputs %.0f ps at SS)" \
+          $round $net_name $worst_register $worst_buffer]
+      }
+    }
+    utl::info FLW 921 "eco: round $round, [llength $splits] clock nets split"
+    if {![llength $splits]} {
+      break
+    }
+  }
+
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+  # A round adds at most 2% of the cells in hold buffers, so that the channels take them without
+  # moving the routed neighbours.
+  if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 2 -verbose} message]} {
+    utl::warn FLW 913 "eco: hold repair stopped: $message"
+  }
+
+  # The threshold flavours of a cell share one layout, so a swap between them changes no pin.
+  proc dcs_footprint {master} {
+    regsub {_ASAP7_75t_(SL|L|R)$} $master {} footprint
+    return $footprint
+  }
+
+  # Unchanged cells and threshold swaps are locked around legalization, so that only new and
+  # resized cells move.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] && \
+        [dcs_footprint [lindex [dict get $before $name] 0]] eq [dcs_footprint [[$inst getMaster] getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # TOUCHED NETS
+  # A net whose pins changed footprint, moved or are new loses its wires, so that the router
+  # connects it afresh. Threshold swaps keep their wires.
+  set touched {}
+  set swaps 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+      lassign [dict get $before $name] master location
+      if {$location eq [$inst getLocation] && [dcs_footprint $master] eq [dcs_footprint [[$inst getMaster] getName]]} {
+        if {$master ne [[$inst getMaster] getName]} {
+          incr swaps
+        }
+        continue
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  # Clock nets that lost half their loads to a copy of their driver are routed again.
+  foreach name $::dcs_split_nets {
+    set net [$block findNet $name]
+    dict set touched [$net getName] $net
+  }
+  # Nets named in the router's remaining markers are routed again as well.
+  set drc_report [file join $::env(ECO_INPUT_REPORTS) 5_route_drc.rpt]
+  if {[file exists $drc_report]} {
+    set report [open $drc_report]
+    foreach name [regexp -all -inline {net:(\S+)} [read $report]] {
+      if {[string match net:* $name]} continue
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+    close $report
+  }
+  # STALE PIN CONTACTS
+  # A kept wire that touches one of its own pins in two gcells, typically split on a gcell line over
+  # the pin's M2 shape, is destroyed as well. The router's workers after its first iteration find pins
+  # through the wires in their box, so a worker whose edge falls on that line sees the pin but none of
+  # its access points and stops with DRT-1231 (_49460_/A in eco-c4-16, an SDFHx1 SI pin in eco-c4-3).
+  # The round restarts the router's box offsets, so it meets the splits that the block's own route left.
+  proc dcs_gcells {lines coordinate} {
+    set index [lsearch -sorted -integer -bisect $lines $coordinate]
+    if {$index >= 0 && [lindex $lines $index] == $coordinate} {
+      return [list [expr {$index - 1}] $index]
+    }
+    return [list $index $index]
+  }
+  proc dcs_pin_shapes {iterm} {
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] left bottom
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set shapes {}
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+          continue
+        }
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+        switch [$inst getOrient] {
+          R0 {set rect [list [expr {$left + $x1}] [expr {$bottom + $y1}] [expr {$left + $x2}] [expr {$bottom + $y2}]]}
+          MX {set rect [list [expr {$left + $x1}] [expr {$bottom + $height - $y2}] [expr {$left + $x2}] [expr {$bottom + $height - $y1}]]}
+          MY {set rect [list [expr {$left + $width - $x2}] [expr {$bottom + $y1}] [expr {$left + $width - $x1}] [expr {$bottom + $y2}]]}
+          R180 {set rect [list [expr {$left + $width - $x2}] [expr {$bottom + $height - $y2}] [expr {$left + $width - $x1}] [expr {$bottom + $height - $y1}]]}
+          default {utl::error FLW 917 "eco: orientation [$inst getOrient] of [$inst getName] not handled"}
+        }
+        lappend shapes [$layer getName] $rect
+      }
+    }
+    return $shapes
+  }
+  set grid_x [[$block getGCellGrid] getGridX]
+  set grid_y [[$block getGCellGrid] getGridY]
+  set stale 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $touched [$net getName]]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      if {[lindex [dcs_gcells $grid_x [$box xMin]] 0] != [lindex [dcs_gcells $grid_x [$box xMax]] 1] || \
+          [lindex [dcs_gcells $grid_y [$box yMin]] 0] != [lindex [dcs_gcells $grid_y [$box yMax]] 1]} {
+        lappend pins $iterm
+      }
+    }
+    if {![llength $pins]} {
+      continue
+    }
+    set points {}
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    set layer ""
+    set point {}
+    for {set op [$decoder next]} {$op != $odb::dbWireDecoder_END_DECODE} {set op [$decoder next]} {
+      if {$op == $odb::dbWireDecoder_POINT} {
+        set point [$decoder getPoint]
+        lappend points $layer $point
+      } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
+        set point [lrange [$decoder getPoint_ext] 0 1]
+        lappend points $layer $point
+      } elseif {$op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA} {
+        set via [expr {$op == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+        lappend points [[$via getBottomLayer] getName] $point [[$via getTopLayer] getName] $point
+        set layer [[$via getTopLayer] getName]
+      } elseif {$op <= $odb::dbWireDecoder_VWIRE} {
+        set layer [[$decoder getLayer] getName]
+      }
+    }
+    foreach iterm $pins {
+      set contacts {}
+      foreach {shape_layer rect} [dcs_pin_shapes $iterm] {
+        lassign $rect x1 y1 x2 y2
+        foreach {point_layer point} $points {
+          lassign $point x y
+          if {$point_layer eq $shape_layer && $x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+            dict set contacts [list [dcs_gcells $grid_x $x] [dcs_gcells $grid_y $y]] 1
+          }
+        }
+      }
+      if {[dict size $contacts] > 1} {
+        utl::info FLW 918 "eco: net [$net getName] touches [[$iterm getInst] getName]/[[$iterm getMTerm] getName] in [dict size $contacts] gcells, rerouted"
+        dict set touched [$net getName] $net
+        incr stale
+        break
+      }
+    }
+  }
+
+  dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_$attempt.rpt
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-estimate_parasitics -placement
-report_worst_slack -max
-report_worst_slack -min
+  if {[dict size $touched] == 0} {
+    utl::info FLW 919 "eco: nothing to repair, no net rerouted"
+  }
+  utl::info FLW 912 "eco: [dict size $touched] nets rerouted ($stale for stale pin contacts), $swaps threshold swaps keep their wires"
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
-# The ECO variant starts from fill, so that the flow's own final report and GDS steps finish it.
-file mkdir $::env(ECO_RESULTS_DIR)
-write_db $::env(ECO_RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(ECO_RESULTS_DIR)/6_1_fill.sdc
+  file mkdir $::env(ECO_RESULTS_DIR)
+  write_db $::env(ECO_RESULTS_DIR)/6_eco_preroute.odb
+  write_sdc -no_timestamp $::env(ECO_RESULTS_DIR)/6_eco_preroute.sdc
+} else {
+  # ROUTING AND FILL
+  set ::env(RESULTS_DIR) $::env(ECO_RESULTS_DIR)
+  load_design 6_eco_preroute.odb 6_eco_preroute.sdc
+  set_propagated_clock [all_clocks]
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  estimate_parasitics -placement
+  report_worst_slack -max
+  report_worst_slack -min
+
+  # The ECO variant starts from fill, so that the flow's own final report and GDS steps finish it.
+  write_db $::env(ECO_RESULTS_DIR)/6_1_fill.odb
+  write_sdc -no_timestamp $::env(ECO_RESULTS_DIR)/6_1_fill.sdc
+}
