@@ -89,7 +89,7 @@ $(STAMPS)/final.done: $(STAMPS)/final.sha $(STAMPS)/route.done
 # 6_eco_preroute.odb, and route starts from it, so that eco-route can repeat the route alone. Both
 # write into ECO_VARIANT, whose fill stage the flow's final report and GDS steps finish. Sign-off's
 # parasitics are read where they exist.
-ECO_INPUT_VARIANT ?= base
+ECO_INPUT_VARIANT ?= $(FLOW_VARIANT)
 ECO_VARIANT ?= eco
 ECO_RESULTS := $(BUILD)/results/asap7/aludra_dcs/$(ECO_VARIANT)
 ECO_PARASITICS ?= build/signoff/aludra_dcs/parasitics
