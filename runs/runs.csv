@@ -48,3 +48,6 @@ cts-c4-17a,clock tree (variant t1),,,,,,,,136 gates split into 1415 of at most 1
 cts-c4-17b,clock tree (probe t2),,,,,,,,cts-c4-17a with the chains stitched by clock group; stopped before hold repair: at FF under 10 ps 1308 SRAM inputs 366 port registers 351 scan inputs 134 other
 cts-c4-17,clock tree,18.8,0.0,8.9,,,,,variant c5 from synthesis: 1421 gates and 62 taps; SRAM clocks one level up; clock wire fitted to extraction; hold margin 10 ps; 1783 hold buffers; check-clock mean 289.8 ps SS and 62.9 ps first to last; port registers -20.2 ps SS and -17.4 ps FF
 grt-c4-17,global route,15.3,0.0,,0,,,54400,no overflow (M6 25.2%); 680216 um; repair 163 slew buffers (15% margin) 30 setup 77+1 hold; 7.3 min on 8 threads; check-clock on the global route: port registers -34.8 ps SS (own window 30 fails) -27.3 TT -25.8 FF; clock-pin slew 41.8 ps TT none over 60
+eco-c4-16b,ECO (route terminated),10.0,0.0,15.0,,6574,,,make eco-repair and eco-route on final-c4-16 with signoff-2's SPEF on 5 threads: repair as eco-c4-16 (48 slew buffers; 33 clock nets split; 699 hold buffers; setup +10.0 and hold +15.0 ps before rerouting); 1788 nets rerouted (121 kept wires touching their own pin in two gcells; _16979_ among them); 6574 markers after iteration 0 (32.3 min; peak 28.7 GB); ended by SIGTERM from outside the run early in iteration 1
+eco-c4-16c,ECO routed + GDS,,,,,0,,,make eco-route from eco-c4-16b's 6_eco_preroute.odb on 5 threads: no DRT-1231; markers 6574/974/798/9/3/3/0 after iterations 0 to 6; 77 min detailed route; peak 29.1 GB; variant ecofix to 6_final.odb and GDS
+slack-eco-c4-16c,sign-off (parasitics and slack only),-31.8,-39.2,-22.5,,,,,signoff --only parasitics,slack on eco-c4-16c (variant ecofix): setup -31.8 ps func SS (3 endpoints; u_left_ingress.lf_tready); hold -22.5 ps FF (11 endpoints) and -17.3 ps SS (1); u_crossbar.g_lane[0].select_point[1] SI
