@@ -1,22 +1,21 @@
 Integration notes
 =================
 
-Aludra-DCS is a flat hard block with one clock, one supply pair and ten SRAM macros, 437.724 x
-109.350 um with its long edges north and south. The NPU places two identical instances, one per camera
-pair, each between the feature extractor to the north and the update unit to the south. These notes
-give what the chip integration needs beyond the port list of the Aludra-DCS interface (section
-"Ports").
+Aludra-DCS is a flat hard block with one clock, one supply pair, ten SRAM macros and 54,400 placed
+cells (final-c4-17), 437.724 x 109.350 um with its long edges north and south. The NPU places two
+identical instances, one per camera pair, each between the feature extractor to the north and the
+update unit to the south. These notes give what the chip integration needs beyond the port list of
+the Aludra-DCS interface (section "Ports").
 
-Every figure names the run that made it. The layout is final-c4-16, the routed block before the ECO
-round. Its sign-off run is signoff-2, and its hand-off views were written by ``make views`` in run
-views-c4-16b, whose run record compares them with sign-off. The release database will be a new one,
-and every figure below will be refreshed from it.
+Every figure names the run that made it. The layout is final-c4-17, the release database (flow
+variant ``c5``). Its sign-off run is signoff-3, and its hand-off views were written by ``make views``
+in run views-c4-17 into ``build/views-c5``.
 
 Views
 -----
 
 ``make views`` writes every view from one routed database into ``build/views-VARIANT``. The
-variant is ``eco`` by default and ``base`` for final-c4-16. The LEF, both Liberty files and both SDCs
+variant is ``eco`` by default and ``c5`` for final-c4-17. The LEF, both Liberty files and both SDCs
 are committed under ``views/``, and sign-off holds them equal to a fresh build.
 
 ========================== ========= ================================================
@@ -31,32 +30,34 @@ Constraints by mode        yes       ``aludra_dcs.func.sdc``, ``aludra_dcs.shift
 ========================== ========= ================================================
 
 The two Liberty files come from sessions with one corner loaded each (SS at 0.63 V and 100 C, FF),
-from the functional SDC without driving cells. The SPEF is the flow's extraction, which for final-c4-16
-equals the one that sign-off read but for its date line.
+from the functional SDC without driving cells. The SPEF is the flow's extraction, which for
+final-c4-17 equals the one that sign-off read in signoff-3 but for its date line.
 
 Clock
 -----
 
-The clock enters at ``clk`` in the middle of the south edge (x = 218.844 um, M5) and reaches 12,046
-registers through a balanced tree. We give its insertion delay from an ideal edge at the ``clk`` pin,
-as the midpoint of the early and late arrival with the 5% derates (views-c4-16b):
+The clock enters at ``clk`` in the middle of the south edge (x = 218.844 um, M5). Every path from
+the root passes 7 BUFx12f buffers and ends at one of 1,421 clock gates or 62 tap buffers, and each of
+these drives at most 12 of the 12,046 registers (final-c4-17). We give the insertion delay from an
+ideal edge at the ``clk`` pin, as the midpoint of the early and late arrival with the 5% derates
+(views-c4-17):
 
 ====== ========== =========== ===========
 Corner Mean       Earliest    Latest
 ====== ========== =========== ===========
-SS     355.7 ps   289.3 ps    449.8 ps
-FF     223.1 ps   187.5 ps    311.5 ps
+SS     267.7 ps   222.9 ps    305.5 ps
+FF     171.8 ps   138.1 ps    202.9 ps
 ====== ========== =========== ===========
 
-The Liberty views give the tree's shortest and longest paths as 228.2 and 460.5 ps at SS and 149.6 and
-317.5 ps at FF (views-c4-16b). They reach further than the table, since they include the SRAM and
-clock-gate pins and, like every arc of the views, no derate. The ``clk`` pin loads 16.9 fF at SS.
+The Liberty views give the tree's shortest and longest paths as 206.2 and 315.8 ps at SS and 128.4 and
+208.7 ps at FF (views-c4-17). They reach further than the table, since they include the SRAM and
+clock-gate pins and, like every arc of the views, no derate. The ``clk`` pin loads 15.8 fF at SS.
 
-Sign-off drives ``clk`` through a BUFx4, as the specification asks, which adds about 33 ps at SS. Its
-mean arrival is therefore 388.6 ps at SS, 291.3 ps at TT and 237.3 ps at FF (signoff-2). The port
-registers are not yet within the specification's 50 ps of the mean. The latest is the result merge's
-``cor_tvalid`` register, 69.2 ps late at SS and 71.7 ps at FF (signoff-2), and this stays open in
-sign-off.
+Sign-off drives ``clk`` through a BUFx4, as the specification asks, which adds about 31 ps at SS. Its
+mean arrival is therefore 298.3 ps at SS, 225.1 ps at TT and 184.4 ps at FF (signoff-3). All 491 port
+registers are within the specification's 50 ps of the mean. The largest offset is 37.9 ps at SS,
+where ``u_offset_ingress.port_data[6]`` is clocked early, and it is 30.9 ps at TT and 28.8 ps at FF.
+The slew at the register clock pins is 41.9 ps at most at TT (signoff-3).
 
 Timing at the boundary
 ----------------------
@@ -70,56 +71,57 @@ The chip sees the block from its ``clk`` pin, so the hand-off SDCs state every d
 at that pin. An input delay is the budget plus the mean insertion delay, and an output delay is the
 budget less it. The ``-max`` figures take the SS mean and the ``-min`` figures the FF mean, because
 setup is signed off at SS and hold at FF. These are the figures that the neighbours work to, as
-times after the edge at ``clk`` (views-c4-16b):
+times after the edge at ``clk`` (views-c4-17):
 
 ==================================== ====================== ===================================
 Ports                                Setup at SS            Hold at FF
 ==================================== ====================== ===================================
-``rf_``, ``lf_`` inputs              arrive by 755.7 ps     change no earlier than 223.1 ps
-``rf_tready``, ``lf_tready``         valid by 955.7 ps      held until 223.1 ps
-``ofs_`` inputs, ``cor_tready``      arrive by 805.7 ps     change no earlier than 223.1 ps
-``ofs_tready``, ``cor_`` outputs     valid by 905.7 ps      held until 223.1 ps
-``rst_n``, ``scan_en``, ``scan_in``  arrive by 805.7 ps     change no earlier than 223.1 ps
-``scan_out``                         valid by 905.7 ps      held until 223.1 ps
+``rf_``, ``lf_`` inputs              arrive by 667.7 ps     change no earlier than 171.8 ps
+``rf_tready``, ``lf_tready``         valid by 867.7 ps      held until 171.8 ps
+``ofs_`` inputs, ``cor_tready``      arrive by 717.7 ps     change no earlier than 171.8 ps
+``ofs_tready``, ``cor_`` outputs     valid by 817.7 ps      held until 171.8 ps
+``rst_n``, ``scan_en``, ``scan_in``  arrive by 717.7 ps     change no earlier than 171.8 ps
+``scan_out``                         valid by 817.7 ps      held until 171.8 ps
 ==================================== ====================== ===================================
 
-In scan shift the clock is 10 ns and every budget is 4,000 ps, which gives 4,355.7 ps for inputs and
-3,644.3 ps for outputs at SS. The block is timed against these figures with its 30 ps of setup and
+In scan shift the clock is 10 ns and every budget is 4,000 ps, which gives 4,267.7 ps for inputs and
+3,732.3 ps for outputs at SS. The block is timed against these figures with its 30 ps of setup and
 8 ps of hold uncertainty on top.
 
-The block meets these figures with the slack below, from the hand-off SDC on the routed block with
-its parasitics, derates and a BUFx4 on every data input (views-c4-16b). This is the most that a
+The block meets these figures with the slack below, from the hand-off SDC of views-c4-17 on
+final-c4-17 with its parasitics, derates and a BUFx4 on every data input. This is the most that a
 neighbour could take beyond its budget.
 
 ================================== ================ ================
 Ports                              Setup slack, SS  Hold slack, FF
 ================================== ================ ================
-``rf_``, ``lf_`` inputs            77.0 ps          24.3 ps
-``rf_tready``, ``lf_tready``       136.3 ps         120.0 ps
-``ofs_`` inputs, ``cor_tready``    90.5 ps          41.8 ps
-``ofs_tready``, ``cor_`` outputs   238.1 ps         38.5 ps
-``rst_n``                          290.5 ps         36.0 ps
-``scan_in``                        251.0 ps         44.6 ps
-``scan_out``                       190.2 ps         19.4 ps
+``rf_``, ``lf_`` inputs            106.3 ps         28.1 ps
+``rf_tready``, ``lf_tready``       248.9 ps         91.0 ps
+``ofs_`` inputs, ``cor_tready``    146.6 ps         23.0 ps
+``ofs_tready``, ``cor_`` outputs   268.5 ps         29.4 ps
+``rst_n``                          278.1 ps         48.9 ps
+``scan_in``                        242.5 ps         17.8 ps
+``scan_out``                       236.2 ps         17.3 ps
 ================================== ================ ================
 
 The worst input is ``lf_tvalid`` into the clock gate of the left ingress, and the worst hold input is
-``rf_tdata[38]``. Sign-off found the same worst paths with less slack, +43.4 ps and +6.1 ps
-(signoff-2). It counts each budget from one register's derated arrival near the mean rather than from
-the mean itself, which moves every port slack by up to 34 ps at SS and 19 ps at FF, and its figures
-are the ones that bind until the release database is signed off.
+``scan_in[3]`` into the first flop of chain 3. Sign-off found the same worst paths with less
+slack, +80.2 ps and +3.3 ps (signoff-3). It counts each budget from one register's derated arrival
+near the mean rather than from the mean itself, which moves every port slack by up to 26 ps at SS and
+15 ps at FF, and its figures are the ones that bind.
 
 Some points need care when the block is timed at the chip:
 
 - The hand-off SDCs hold setup figures for SS and hold figures for FF. Timed at the other corner they
-  are off by the 132.6 ps between the two mean insertion delays. Hold at SS then shows -58.5 ps at
-  ``rf_tdata[38]`` that is not real.
+  are off by the 95.9 ps between the two mean insertion delays. Hold at SS then shows -46.3 ps at
+  ``rf_tdata[6]`` that is not real (views-c4-17).
 - Clock-to-output in the Liberty views is for an ideal edge at ``clk``. For ``cor_tvalid`` at 5 fF it
-  is 618.7 ps at SS and 393.0 ps at FF (views-c4-16b), with the insertion delay included.
+  is 487.4 ps at SS and 278.0 ps at FF (views-c4-17), with the insertion delay included.
 - The Liberty arcs are nominal. They carry neither the clock uncertainty nor the 5% derates, and
-  their input constraints are scalars for an ideal input edge. Against the block's own timing they
-  are 37 to 60 ps easier on input setup at SS and 22 to 40 ps easier on output hold at FF
-  (views-c4-16b). The chip must keep that margin itself at the block's ports.
+  their input constraints are scalars for an ideal input edge. Against the block's own timing with the
+  hand-off SDC they are 30 to 67 ps easier on input setup and 8 to 39 ps easier on output setup at
+  SS, and 18 to 34 ps easier on output hold at FF, while input hold at FF agrees within 8 ps
+  (views-c4-17). The chip must keep that margin itself at the block's ports.
 - The SRAM views are typical only and carry a 10% derate, so every path through a macro is an
   estimate.
 
@@ -129,7 +131,8 @@ Pins
 Signal pins stand on the die edge, on M5 on the long edges (0.024 x 0.084 um, ``clk`` 0.024 x 0.240
 um) and on M4 on the short edges (0.240 x 0.024 um), all on the platform's tracks. The pin placer
 chose the order of the bits within each group, so a bus does not run in bit order. The LEF gives
-every pin's position. The groups lie as follows from west to east (views-c4-16b):
+every pin's position. The groups lie as follows from west to east (views-c4-17, where no pin moved
+from views-c4-16b):
 
 ====== ===================================================== ===== ===================
 Edge   Pins                                                  Layer Span (um)
@@ -172,17 +175,17 @@ block there with ideal supplies, and the block's own M8 straps and vias take the
 the cells.
 
 The specification's limit of 2% static drop on each rail is the block's own share, from its M9
-straps to its cells. The block uses 1.70% on VDD (11.9 mV at 0.7 V) and 1.68% on VSS, worst at the
-register tree's buffer ``clkbuf_1_1_1_clk_regs`` (signoff-2). The chip's drop from its supply to
-these straps adds to that and must come out of the chip's own share.
+straps to its cells. The block uses 1.51% on VDD (10.6 mV at 0.7 V) and 1.46% on VSS (10.2 mV),
+worst at the offset queue's SRAM ``u_offset_ingress.u_queue.u_macro`` (signoff-3). The chip's drop
+from its supply to these straps adds to that and must come out of the chip's own share.
 
 Power
 -----
 
-On the testbench's workload at 1.0 GHz, at TT, the block draws 75.3 mW (signoff-2). Of this, 58.1 mW
+On the testbench's workload at 1.0 GHz, at TT, the block draws 76.0 mW (signoff-3). Of this, 58.0 mW
 is the ten SRAMs. That figure rests on their typical-only Liberty and on the specification's estimates
 of 3 mW for each 256x128 bank, 4 mW for the 64x256 left queue and 1.5 mW for the 128x64 offset queue,
-so it is an estimate. The logic takes the other 17.2 mW, 5.0 mW of it in the clock network, and
+so it is an estimate. The logic takes the other 18.0 mW, 5.9 mW of it in the clock network, and
 leakage is 1.4 mW. The activity comes from a simulation without cell delays, so glitch power is left
 out.
 
@@ -215,7 +218,7 @@ Scan
 ----
 
 Every one of the 12,046 flip-flops is a scan flop in one of 16 chains, stitched by placement from
-``scan_in[k]`` on the west edge to ``scan_out[k]`` on the east edge (final-c4-16):
+``scan_in[k]`` on the west edge to ``scan_out[k]`` on the east edge (final-c4-17):
 
 ===== ================= ================== ======
 Chain Scan in           Scan out           Length
@@ -240,12 +243,14 @@ Chain Scan in           Scan out           Length
 
 The kit's scan flop has only an inverted output, so a chain of odd length inverts its data and one
 of even length does not. The project's shift simulation pushed random bits through all 16 chains of
-the final netlist and saw each come out with that sense (``make check-scan`` on final-c4-16).
+the final-c4-16 netlist and saw each come out with that sense (``make check-scan`` on final-c4-16).
+It has not yet run on final-c4-17, whose chains have the same lengths.
 
 Shift runs as follows:
 
 - ``scan_en`` high selects every flop's scan input and opens every clock gate, since it drives the
-  test enable of every ICG cell (139 in final-c4-16, ``make check-gating``).
+  test enable of every ICG cell (1,421 in final-c4-17, which gate 11,835 of the 12,046 registers,
+  ``make check-gating``).
 - ``clk`` runs at 100 MHz at most. The shift SDC times this mode at 10 ns with the budgets above.
   With the kit's stock ICG model, OpenSTA passes no clock through a gate whose test enable is held
   at 1, so a shift analysis on that model times only the 211 ungated registers. Sign-off times all
