@@ -243,8 +243,8 @@ Chain Scan in           Scan out           Length
 
 The kit's scan flop has only an inverted output, so a chain of odd length inverts its data and one
 of even length does not. The project's shift simulation pushed random bits through all 16 chains of
-the final-c4-16 netlist and saw each come out with that sense (``make check-scan`` on final-c4-16).
-It has not yet run on final-c4-17, whose chains have the same lengths.
+the final-c4-17 netlist and saw each come out with that sense (the commands of ``make check-scan``
+on final-c4-17).
 
 Shift runs as follows:
 

@@ -51,3 +51,9 @@ grt-c4-17,global route,15.3,0.0,,0,,,54400,no overflow (M6 25.2%); 680216 um; re
 eco-c4-16b,ECO (route terminated),10.0,0.0,15.0,,6574,,,make eco-repair and eco-route on final-c4-16 with signoff-2's SPEF on 5 threads: repair as eco-c4-16 (48 slew buffers; 33 clock nets split; 699 hold buffers; setup +10.0 and hold +15.0 ps before rerouting); 1788 nets rerouted (121 kept wires touching their own pin in two gcells; _16979_ among them); 6574 markers after iteration 0 (32.3 min; peak 28.7 GB); ended by SIGTERM from outside the run early in iteration 1
 eco-c4-16c,ECO routed + GDS,,,,,0,,,make eco-route from eco-c4-16b's 6_eco_preroute.odb on 5 threads: no DRT-1231; markers 6574/974/798/9/3/3/0 after iterations 0 to 6; 77 min detailed route; peak 29.1 GB; variant ecofix to 6_final.odb and GDS
 slack-eco-c4-16c,sign-off (parasitics and slack only),-31.8,-39.2,-22.5,,,,,signoff --only parasitics,slack on eco-c4-16c (variant ecofix): setup -31.8 ps func SS (3 endpoints; u_left_ingress.lf_tready); hold -22.5 ps FF (11 endpoints) and -17.3 ps SS (1); u_crossbar.g_lane[0].select_point[1] SI
+route-c4-17,detailed route,,,,0,0,,,38 min on 8 threads; peak 29.5 GB; 19829 markers after iteration 0; none at the end
+final-c4-17,GDS,,,,0,0,9067,54400,release database (variant c5); check-vt 9.7% SLVT; check-gating 1421 gates; check-scan passes; check-floorplan passes
+signoff-3,sign-off,6.5,0,3.3,0,0,9067,54400,SIGNOFF PASS (29 pass) on final-c4-17 with --record; port skew 37.9 ps; clock-pin slew 41.9 ps TT; IR 1.51%; power 76.0 mW (58.0 SRAM estimates)
+eco-c4-17,ECO,25.6,0.0,3.8,,0,,,on signoff-3's extraction: 35 hold buffers; 235 nets rerouted (101 stale pin contacts); route 16.8 min to no marker; estimate after route; not judged by sign-off
+views-c4-17,hand-off views,,,,,,,,LEF; SS and FF Liberty one corner a session; func and shift SDC; cor_tvalid 487.4 ps SS and 278.0 ps FF at 5 fF
+signoff-3r,sign-off release,6.5,0,3.3,0,0,9067,54400,signoff run --release on final-c4-17: SIGNOFF PASS (30 pass)

@@ -4,16 +4,16 @@ aludra_dcs,bench_cycles,83504
 aludra_dcs,bench_first_result_latency,36
 aludra_dcs,bench_points_per_cycle,0.25
 aludra_dcs,bench_rf_lead_pixels,448
-aludra_dcs,cell_area_um2,9876.39
+aludra_dcs,cell_area_um2,9067.17
 aludra_dcs,core_area_um2,46688.1
 aludra_dcs,die_area_um2,47865.1
 aludra_dcs,excepted_endpoints,0
 aludra_dcs,exceptions,2
-aludra_dcs,hold_slack_ns,-0.005974
+aludra_dcs,hold_slack_ns,0.003273
 aludra_dcs,period_ns,1
 aludra_dcs,points_per_cycle_at_8_channels,0.5
-aludra_dcs,power_mw,75.3369
-aludra_dcs,setup_slack_ns,0.001451
+aludra_dcs,power_mw,76.0421
+aludra_dcs,setup_slack_ns,0.00648
 aludra_dcs,synth_cells,50919
-aludra_dcs,timed_endpoints,51514
-aludra_dcs,wire_length_um,579270
+aludra_dcs,timed_endpoints,54078
+aludra_dcs,wire_length_um,567775

@@ -7,48 +7,55 @@ interpolates them bilinearly and correlates the result with the pixel's left fea
 groups of four channels. It is one flat ASAP7 block at 1.0 GHz with ten SRAM macros in a 4:1 outline,
 built with OpenROAD-flow-scripts.
 
-![Routed and filled Aludra-DCS (run final-c4-16): eight banks along the north edge around the central island, left queue south-west, offset queue north-east](doc/layout.png)
+![Routed and filled Aludra-DCS (run final-c4-17): eight banks along the north edge around the central island, left queue south-west, offset queue north-east](doc/layout.png)
 
-![Routed wires of final-c4-16, drawn by the flow's final report](doc/routed.png)
-
-![Routing congestion of final-c4-16 (red: most used), drawn by the flow's final report](doc/congestion.png)
-
-**Status: not signed off.** The frozen RTL has been taken to GDS (run final-c4-16) and through the full
-sign-off run (signoff-2, repeated with `--record` as signoff-2b), which gives SIGNOFF OPEN: 25 checks
-pass and three stay open under `signoff/pending`. Setup (+1.5 ps), IR drop
-(1.70%), routing (0 markers), DRC and LVS now pass. Open, as `signoff/pending` lists with their
-figures: hold (-6.0 ps at FF on six endpoints), port-register clock skew (69 to 72 ps against 50),
-clock-pin slew at TT (172.6 ps against 60) and data-pin slew (350 pins over 320 ps at SS). The figures
-are in runs/signoff.csv. The
-ECO round on signoff-2's parasitics (eco-c4-16) repaired hold, setup and the slow nets on those parasitics
-before rerouting, but its detailed
-route stopped on DRT-1231 and its retry did not converge, so it gives no database yet
-(runs/2026-12-23-second-pass.rst).
+**Status: signed off.** The routed block final-c4-17 gives SIGNOFF PASS in the full sign-off run
+(signoff-3, 29 checks pass, recorded in runs/signoff.csv) and in the release run
+(`signoff run --release`, signoff-3r, 30 checks pass), with `signoff/pending` empty and the die inside
+the frozen outline. Its clock tree is built by construction (doc/plan.rst, runs/2026-12-23-clock-tree.rst):
+every clock gate drives at most 12 registers directly, and the tree builder buffers the root alone.
+The ECO round (flow/eco.tcl) ran on final-c4-17 with sign-off's extraction and ended routed with no
+marker (eco-c4-17), but its database was not judged by sign-off in this pass, so the release is
+final-c4-17 itself (runs/2026-12-23-closure.rst). `make signoff` has not yet run from a clean
+checkout with an empty build folder: the stages ran through the same targets one by one.
 
 **RTL freeze.** The RTL is frozen from the commit "Lane: corner select in a stage of its own (L0)
-ahead of the horizontal interpolation" of 23 December 2026. At 46% starting utilization in the 4:1
-outline it gives a die of 437.724 x 109.350 um (47,865 um2) and a core of 435.564 x 107.190 um
-(46,688 um2) (place-c4-5). After the freeze an RTL change needs a reason from a report, a review or a
-failing test.
+ahead of the horizontal interpolation" of 23 December 2026. The die of 437.724 x 109.350 um (47,865
+um2) and the core of 435.564 x 107.190 um (46,688 um2) are fixed as numbers in flow/config.mk.
 
 ## Targets and results
 
+All figures are from signoff-3 on final-c4-17 (commit 5c904c5) unless the run column says otherwise.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, setup | 1.0 GHz at SS, 0.63 V, 100 C, 30 ps uncertainty | WNS +1.5 ps (func SS) | signoff-2 |
-| Hold | met at SS, TT and FF, 8 ps uncertainty | -6.0 ps at FF (6 endpoints), +11.5 ps SS, +8.6 ps TT | signoff-2 |
-| Port-register clock skew | within 50 ps of the mean (sign-off) | 69.2 ps SS, 71.7 ps FF | signoff-2 |
-| Clock-pin slew | at most 60 ps at TT | 172.6 ps (326 of 12,046 pins over) | signoff-2 |
-| Placed cells | about 50,000 | 62,392 routed, 50,919 synthesized | signoff-2 |
+| Clock, setup | 1.0 GHz at SS, 0.63 V, 100 C, 30 ps uncertainty | WNS +6.5 ps (func SS) | signoff-3 |
+| Hold | met at SS, TT and FF, 8 ps uncertainty | +19.4 ps SS, +11.9 ps TT, +3.3 ps FF | signoff-3 |
+| Port-register clock skew | within 50 ps of the mean | 37.9 ps | signoff-3 |
+| Clock-pin slew | at most 60 ps at TT | 41.9 ps | signoff-3 |
+| Data-pin slew | at most 320 ps | no pin over | signoff-3 |
+| Placed cells | about 50,000 | 54,400 routed, 50,919 synthesized | signoff-3 |
 | Channels per cycle | 4 to 16, nearest 50,000 cells | 4 | synth-c4 |
-| Sustained throughput, scaled to 8 channels | at least 0.4 points a cycle | 0.50 (0.25 at 4 channels) | signoff-2 bench |
-| Outline | 4:1, 46% starting utilization | 437.7 x 109.4 um die, 46.4% at floorplan | place-c4-5 |
-| SLVT share | at most 32% of cells | 9.2% | make check-vt on final-c4-16 |
-| Static IR drop | 2% per rail | 1.70% | signoff-2 |
-| Power on the workload | (estimate) | 75.3 mW, 58.1 mW of it SRAM estimates | signoff-2 |
-| DRC, LVS | kit deck clean, every pin traced | 0 and pass, 0 router markers | signoff-2 |
+| Sustained throughput, scaled to 8 channels | at least 0.4 points a cycle | 0.50 (0.25 at 4 channels) | signoff-3 bench |
+| Outline | 4:1, 46% starting utilization, frozen die | 437.724 x 109.350 um, 47,865 um2 | signoff-3 |
+| SLVT share | at most 32% of cells | 9.7% | check-vt on final-c4-17 |
+| Static IR drop | 2% per rail | 1.51% | signoff-3 |
+| Power on the workload | (estimate) | 76.0 mW, 58.0 mW of it SRAM estimates | signoff-3 |
+| DRC, LVS | kit deck clean, every pin traced | 0 beyond the stock block, pass, 0 router markers | signoff-3 |
 
-Each run is described in `runs/`, with the table of all runs in `runs/runs.csv`.
+SRAM timing and power rest on typical-only views and the specification's estimates. Each run is
+described in `runs/`, with the table of all runs in `runs/runs.csv`.
+
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. Its views, built by `make views` from final-c4-17
+(views-c4-17) and held equal to a fresh build by sign-off's rebuilt check, are in `views/`:
+`aludra_dcs.lef`, `aludra_dcs_ss.lib`, `aludra_dcs_ff.lib`, and one self-contained SDC for each mode,
+`aludra_dcs.func.sdc` and `aludra_dcs.shift.sdc`. GDS, netlist and SPEF are built, not committed.
+doc/integration.rst gives the clock insertion, pins, orientations, scan chains and budgets.
+Listed weaknesses: the mutant survivors (runs and doc/plan.rst give their reasons), the four-state
+simulation runs on the Verilog that Yosys elaborates because Icarus 13 cannot read the RTL, SRAM
+figures are estimates, and the ECO database of eco-c4-17 was not signed off.
 
 ## Layout of the repository
 
@@ -82,16 +89,16 @@ It runs the function checks of `signoff` (lock, design, bench, coverage, mutants
 regenerates `tests/cases` from the model, `make synth`, `floorplan`, `place`, `cts`, `route` and
 `final` run the flow stage by stage, `make eco` runs the ECO round on the routed database,
 `make views` writes the hand-off views (GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC) into
-`build/views/`, `make check-floorplan` checks the placed design, and `make pictures` scales the flow's
+`build/views-VARIANT/`, `make check-floorplan` checks the placed design, and `make pictures` scales the flow's
 own routed and congestion pictures into `doc/`. Global routing repairs slew, setup and hold on its own
 parasitics (flow/pre_grt.tcl), and the ECO round (flow/eco.tcl) repairs on sign-off's extracted
 parasitics, splits clock nets with long routed wire, and reroutes only the nets that it touched.
 `make signoff` rebuilds every stage, runs the ECO round on sign-off's own parasitics, writes the views,
 runs the whole `signoff` and the own checks; it takes hours and runs outside CI. It has not yet run end
-to end from a clean checkout: in this pass the stages ran one by one (runs/2026-12-23-second-pass.rst).
-The views were written once, from the routed final-c4-16 before its ECO round, with the recipe of
-`make views` run by hand (SS and FF Liberty each from a session of its own: clock-to-output of
-`cor_tvalid` 641 ps at SS and 404 ps at FF). Stages depend on the content of their
+to end from a clean checkout: in this pass the stages ran one by one (runs/2026-12-23-closure.rst).
+The committed views come from `make views VIEWS_VARIANT=c5` on final-c4-17 (SS and FF Liberty each
+from a session of its own, clock-to-output of `cor_tvalid` 487.4 ps at SS and 278.0 ps at FF at 5 fF).
+Stages depend on the content of their
 inputs, so a restored `build/` folder is reused when the sources are unchanged. `build/` may be a link
 to a cache folder.
 
