@@ -35,6 +35,78 @@ if {$::env(ECO_STEP) eq "repair"} {
   report_worst_slack -min
   report_tns
 
+  # CLOCK NETS TO SPLIT
+  # repair_design leaves clock nets alone, and the tree's wire model (M5) underestimates the routed
+  # clock wire: at global route of cts-c4-15 four leaf buffers of the register tree had 320 to 356 ps
+  # of input slew at SS, and in signoff-1 leaves of up to 37 x 32 um gave 149 ps at TT on register
+  # clock pins (limit 60). A clock net with a register or gate clock pin over 75 ps, or a buffer
+  # input over 250 ps, at SS is split (below).
+  proc dcs_load_slew {pin} {
+    set worst 0.0
+    foreach vertex [$pin vertices] {
+      foreach rf {rise fall} {
+        set worst [expr {max($worst, [sta::time_sta_ui [$vertex slew $rf max]])}]
+      }
+    }
+    return $worst
+  }
+  proc dcs_clock_splits {} {
+    set splits {}
+    foreach cell [get_cells -filter "ref_name =~ BUFx12f*"] {
+      set driver [sta::sta_to_db_inst $cell]
+      set output [[$driver findITerm Y] getNet]
+      if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+        continue
+      }
+      set worst_register 0.0
+      set worst_buffer 0.0
+      foreach load_pin [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $cell]/Y]] -filter "direction == input"] {
+        set slew [dcs_load_slew $load_pin]
+        set master [[sta::sta_to_db_inst [get_cells -of_objects $load_pin]] getMaster]
+        if {[string match BUF* [$master getName]]} {
+          set worst_buffer [expr {max($worst_buffer, $slew)}]
+        } else {
+          set worst_register [expr {max($worst_register, $slew)}]
+        }
+      }
+      if {$worst_register > 75.0 || $worst_buffer > 250.0} {
+        lappend splits [list [$output getName] $driver $worst_register $worst_buffer]
+      }
+    }
+    return $splits
+  }
+
+  # NOTHING TO FIX
+  # The round acts only on a violation on sign-off's parasitics: negative setup or hold slack at
+  # any corner, a slew or capacitance limit broken, or a clock net to split. The constraints set no
+  # fanout limit, and sta::max_fanout_violation_count crashes without one (a segmentation fault in
+  # CheckFanouts::check on final-c4-17). Repairing a clean block to the flow's margins reroutes nets
+  # and moves the figures that sign-off passed: on final-c4-17, eco-c4-17 added 35 hold buffers for
+  # a 10 ps hold margin and rerouted 235 nets, and sign-off then read setup +5.4 ps (from +6.5) and
+  # FF hold +2.5 ps (from +3.3) (runs/2026-12-23-release.rst). With nothing to fix, the routed block
+  # goes on unchanged, the route step skips the router, and the log says so (FLW-0919, FLW-0923).
+  set unchanged_marker [file join $::env(ECO_RESULTS_DIR) 6_eco_unchanged.txt]
+  file delete $unchanged_marker
+  set worst_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set slew_violations [sta::max_slew_violation_count]
+  set capacitance_violations [sta::max_capacitance_violation_count]
+  set clock_splits [llength [dcs_clock_splits]]
+  set summary [format "setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations, %d clock nets to split" \
+    $worst_setup $worst_hold $slew_violations $capacitance_violations $clock_splits]
+  if {$worst_setup >= 0.0 && $worst_hold >= 0.0 && $slew_violations == 0 && \
+      $capacitance_violations == 0 && $clock_splits == 0} {
+    utl::info FLW 919 "eco: nothing to fix on sign-off's parasitics ($summary); the routed block goes on unchanged"
+    file mkdir $::env(ECO_RESULTS_DIR)
+    write_db $::env(ECO_RESULTS_DIR)/6_eco_preroute.odb
+    write_sdc -no_timestamp $::env(ECO_RESULTS_DIR)/6_eco_preroute.sdc
+    set marker [open $unchanged_marker w]
+    puts $marker "Written by flow/eco.tcl: nothing to fix on sign-off's parasitics ($summary); the routed block goes on unchanged."
+    close $marker
+    exit
+  }
+  utl::info FLW 922 "eco: repairing ($summary)"
+
   # REPAIR
   # Slew and capacitance first: sign-off found long transitions on the clock gates' enables.
   set before {}
@@ -48,24 +120,11 @@ if {$::env(ECO_STEP) eq "repair"} {
   repair_design -verbose
 
   # CLOCK NETS
-  # repair_design leaves clock nets alone, and the tree's wire model (M5) underestimates the routed
-  # clock wire: at global route of cts-c4-15 four leaf buffers of the register tree had 320 to 356 ps
-  # of input slew at SS, and in signoff-1 leaves of up to 37 x 32 um gave 149 ps at TT on register
-  # clock pins (limit 60). A clock net with a register or gate clock pin over 75 ps, or a buffer
-  # input over 250 ps, at SS is split in two along its longer side: the half away from the driver
+  # Each net found above is split in two along its longer side: the half away from the driver
   # gets a copy of the driving buffer at its centre, fed from the driver's own input, so that both
   # halves keep the same depth. Each net is split once: the split nets have no extracted
   # parasitics until the round is routed.
   set ::dcs_split_nets {}
-  proc dcs_load_slew {pin} {
-    set worst 0.0
-    foreach vertex [$pin vertices] {
-      foreach rf {rise fall} {
-        set worst [expr {max($worst, [sta::time_sta_ui [$vertex slew $rf max]])}]
-      }
-    }
-    return $worst
-  }
   proc dcs_split_clock_net {block net_name driver} {
     set net [$block findNet $net_name]
     set loads {}
@@ -109,28 +168,7 @@ if {$::env(ECO_STEP) eq "repair"} {
     return 1
   }
   for {set round 1} {$round <= 1} {incr round} {
-    set splits {}
-    foreach cell [get_cells -filter "ref_name =~ BUFx12f*"] {
-      set driver [sta::sta_to_db_inst $cell]
-      set output [[$driver findITerm Y] getNet]
-      if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
-        continue
-      }
-      set worst_register 0.0
-      set worst_buffer 0.0
-      foreach load_pin [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $cell]/Y]] -filter "direction == input"] {
-        set slew [dcs_load_slew $load_pin]
-        set master [[sta::sta_to_db_inst [get_cells -of_objects $load_pin]] getMaster]
-        if {[string match BUF* [$master getName]]} {
-          set worst_buffer [expr {max($worst_buffer, $slew)}]
-        } else {
-          set worst_register [expr {max($worst_register, $slew)}]
-        }
-      }
-      if {$worst_register > 75.0 || $worst_buffer > 250.0} {
-        lappend splits [list [$output getName] $driver $worst_register $worst_buffer]
-      }
-    }
+    set splits [dcs_clock_splits]
     foreach split $splits {
       lassign $split net_name driver worst_register worst_buffer
       if {[dcs_split_clock_net $block $net_name $driver]} {
@@ -319,9 +357,6 @@ if {$::env(ECO_STEP) eq "repair"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  if {[dict size $touched] == 0} {
-    utl::info FLW 919 "eco: nothing to repair, no net rerouted"
-  }
   utl::info FLW 912 "eco: [dict size $touched] nets rerouted ($stale for stale pin contacts), $swaps threshold swaps keep their wires"
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
@@ -333,10 +368,16 @@ if {$::env(ECO_STEP) eq "repair"} {
   set ::env(RESULTS_DIR) $::env(ECO_RESULTS_DIR)
   load_design 6_eco_preroute.odb 6_eco_preroute.sdc
   set_propagated_clock [all_clocks]
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-  filler_placement $::env(FILL_CELLS)
-  global_connect
+  set unchanged_marker [file join $::env(ECO_RESULTS_DIR) 6_eco_unchanged.txt]
+  if {[file exists $unchanged_marker]} {
+    # The repair step found nothing to fix and changed nothing: the routed and filled block goes on.
+    utl::info FLW 923 "eco: the repair step changed nothing, so the route step keeps the routed block without routing"
+  } else {
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 \
+      -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+  }
   check_placement -verbose
   estimate_parasitics -placement
   report_worst_slack -max

@@ -57,3 +57,6 @@ signoff-3,sign-off,6.5,0,3.3,0,0,9067,54400,SIGNOFF PASS (29 pass) on final-c4-1
 eco-c4-17,ECO,25.6,0.0,3.8,,0,,,on signoff-3's extraction: 35 hold buffers; 235 nets rerouted (101 stale pin contacts); route 16.8 min to no marker; estimate after route; not judged by sign-off
 views-c4-17,hand-off views,,,,,,,,LEF; SS and FF Liberty one corner a session; func and shift SDC; cor_tvalid 487.4 ps SS and 278.0 ps FF at 5 fF
 signoff-3r,sign-off release,6.5,0,3.3,0,0,9067,54400,signoff run --release on final-c4-17: SIGNOFF PASS (30 pass)
+signoff-4e,sign-off,5.4,0,2.5,0,0,9074,,signoff on eco-c4-17 (variant c5_eco; not recorded): 29 pass; rebuilt fails against views from final-c4-17; setup and FF hold below signoff-3's; the ECO's margin repair gains nothing
+eco-c4-17b,ECO,6.5,0,4.2,,0,9067,54400,ECO with the violation gate on signoff-3's extraction (variant c5_eco2): FLW-0919 nothing to fix; DEF and netlist identical to final-c4-17
+views-c4-17b,hand-off views,,,,,,,,views from eco-c4-17b; equal to views-c4-17 except the generator line; committed under views/

@@ -91,13 +91,16 @@ regenerates `tests/cases` from the model, `make synth`, `floorplan`, `place`, `c
 `make views` writes the hand-off views (GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC) into
 `build/views-VARIANT/`, `make check-floorplan` checks the placed design, and `make pictures` scales the flow's
 own routed and congestion pictures into `doc/`. Global routing repairs slew, setup and hold on its own
-parasitics (flow/pre_grt.tcl), and the ECO round (flow/eco.tcl) repairs on sign-off's extracted
-parasitics, splits clock nets with long routed wire, and reroutes only the nets that it touched.
+parasitics (flow/pre_grt.tcl). The ECO round (flow/eco.tcl) reads sign-off's extracted parasitics and
+acts only on a violation there (negative setup or hold slack, a slew or capacitance limit, a slow clock
+net): it then repairs, splits clock nets with long routed wire, and reroutes only the nets that it
+touched. With nothing to fix it says so and passes the routed block on unchanged.
 `make signoff` rebuilds every stage, runs the ECO round on sign-off's own parasitics, writes the views,
-runs the whole `signoff` and the own checks; it takes hours and runs outside CI. It has not yet run end
-to end from a clean checkout: in this pass the stages ran one by one (runs/2026-12-23-closure.rst).
-The committed views come from `make views VIEWS_VARIANT=c5` on final-c4-17 (SS and FF Liberty each
-from a session of its own, clock-to-output of `cor_tvalid` 487.4 ps at SS and 278.0 ps at FF at 5 fF).
+runs the whole `signoff` and the own checks; it takes hours and runs outside CI. It has not yet run
+end to end from a clean checkout: so far the stages ran one by one (runs/2026-12-23-closure.rst).
+The committed views come from `make views VIEWS_VARIANT=c5_eco2`, the ECO round on final-c4-17 that
+found nothing to fix (SS and FF Liberty each from a session of its own, clock-to-output of
+`cor_tvalid` 487.4 ps at SS and 278.0 ps at FF at 5 fF).
 Stages depend on the content of their
 inputs, so a restored `build/` folder is reused when the sources are unchanged. `build/` may be a link
 to a cache folder.
