@@ -30,10 +30,13 @@ FINAL_INPUTS :=
 # CONTENT STAMPS
 # Each stage's stamp holds a hash of its own inputs and of the stage before, and is
 # rewritten only when that hash changes. A restored build/ is reused whenever the
-# sources hash as they did when it was built, whatever their dates.
+# sources hash as they did when it was built, whatever their dates. The hash reads the named
+# files alone: every stage names at least the stamp before it. An earlier version appended
+# /dev/null, which is a regular file with changing content on some hosts, so that sub-makes
+# of make signoff found every stamp changed and built the flow again (runs/2026-12-23-release.rst).
 define content_stamp
 	@mkdir -p $(STAMPS)
-	@cat $(2) /dev/null | sha256sum > $(STAMPS)/$(1).sha.new
+	@cat $(2) | sha256sum > $(STAMPS)/$(1).sha.new
 	@cmp -s $(STAMPS)/$(1).sha.new $(STAMPS)/$(1).sha && rm $(STAMPS)/$(1).sha.new \
 	  || mv $(STAMPS)/$(1).sha.new $(STAMPS)/$(1).sha
 endef
