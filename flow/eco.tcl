@@ -84,7 +84,7 @@ if {$::env(ECO_STEP) eq "repair"} {
   # and moves the figures that sign-off passed: on final-c4-17, eco-c4-17 added 35 hold buffers for
   # a 10 ps hold margin and rerouted 235 nets, and sign-off then read setup +5.4 ps (from +6.5) and
   # FF hold +2.5 ps (from +3.3) (runs/2026-12-23-release.rst). With nothing to fix, the routed block
-  # goes on unchanged, the route step skips the router, and the log says so (FLW-0919, FLW-0923).
+  # goes on unchanged, the route step skips the router, and the log says so (FLW-0930, FLW-0932).
   set unchanged_marker [file join $::env(ECO_RESULTS_DIR) 6_eco_unchanged.txt]
   file delete $unchanged_marker
   set worst_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -96,7 +96,7 @@ if {$::env(ECO_STEP) eq "repair"} {
     $worst_setup $worst_hold $slew_violations $capacitance_violations $clock_splits]
   if {$worst_setup >= 0.0 && $worst_hold >= 0.0 && $slew_violations == 0 && \
       $capacitance_violations == 0 && $clock_splits == 0} {
-    utl::info FLW 919 "eco: nothing to fix on sign-off's parasitics ($summary); the routed block goes on unchanged"
+    utl::info FLW 930 "eco: nothing to fix on sign-off's parasitics ($summary); the routed block goes on unchanged"
     file mkdir $::env(ECO_RESULTS_DIR)
     write_db $::env(ECO_RESULTS_DIR)/6_eco_preroute.odb
     write_sdc -no_timestamp $::env(ECO_RESULTS_DIR)/6_eco_preroute.sdc
@@ -105,7 +105,7 @@ if {$::env(ECO_STEP) eq "repair"} {
     close $marker
     exit
   }
-  utl::info FLW 922 "eco: repairing ($summary)"
+  utl::info FLW 931 "eco: repairing ($summary)"
 
   # REPAIR
   # Slew and capacitance first: sign-off found long transitions on the clock gates' enables.
@@ -371,7 +371,7 @@ if {$::env(ECO_STEP) eq "repair"} {
   set unchanged_marker [file join $::env(ECO_RESULTS_DIR) 6_eco_unchanged.txt]
   if {[file exists $unchanged_marker]} {
     # The repair step found nothing to fix and changed nothing: the routed and filled block goes on.
-    utl::info FLW 923 "eco: the repair step changed nothing, so the route step keeps the routed block without routing"
+    utl::info FLW 932 "eco: the repair step changed nothing, so the route step keeps the routed block without routing"
   } else {
     detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 \
       -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
