@@ -257,6 +257,7 @@ signoff: final
 	  -j $(NUM_CORES) --out $(SIGNOFF_PARASITICS)
 	$(MAKE) eco ECO_INPUT_VARIANT=$(FLOW_VARIANT) ECO_VARIANT=$(SIGNOFF_ECO) \
 	  ECO_PARASITICS=$(SIGNOFF_PARASITICS)/parasitics
-	$(MAKE) views VIEWS_VARIANT=$(SIGNOFF_ECO)
+	$(MAKE) views VIEWS_VARIANT=$(SIGNOFF_ECO) ECO_INPUT_VARIANT=$(FLOW_VARIANT) ECO_VARIANT=$(SIGNOFF_ECO) \
+	  ECO_PARASITICS=$(SIGNOFF_PARASITICS)/parasitics
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(SIGNOFF_ECO) -D flow=$(FLOW_VARIANT) -j $(NUM_CORES) --record
 	$(MAKE) checks fourstate check-floorplan CHECK_ODB=$(BUILD)/results/asap7/aludra_dcs/$(SIGNOFF_ECO)/6_final.odb

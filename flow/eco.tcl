@@ -25,9 +25,11 @@ if {$::env(ECO_STEP) eq "repair"} {
       incr spef_found
     }
   }
+  set parasitics_source "sign-off's parasitics"
   if {$spef_found == 0} {
     utl::warn FLW 910 "eco: no sign-off parasitics in $::env(ECO_PARASITICS), estimated from placement"
     estimate_parasitics -placement
+    set parasitics_source "the placement estimate"
   } elseif {$spef_found != [llength $::env(CORNERS)]} {
     utl::error FLW 911 "eco: sign-off parasitics for only $spef_found of the corners $::env(CORNERS)"
   }
@@ -96,12 +98,12 @@ if {$::env(ECO_STEP) eq "repair"} {
     $worst_setup $worst_hold $slew_violations $capacitance_violations $clock_splits]
   if {$worst_setup >= 0.0 && $worst_hold >= 0.0 && $slew_violations == 0 && \
       $capacitance_violations == 0 && $clock_splits == 0} {
-    utl::info FLW 930 "eco: nothing to fix on sign-off's parasitics ($summary); the routed block goes on unchanged"
+    utl::info FLW 930 "eco: nothing to fix on $parasitics_source ($summary); the routed block goes on unchanged"
     file mkdir $::env(ECO_RESULTS_DIR)
     write_db $::env(ECO_RESULTS_DIR)/6_eco_preroute.odb
     write_sdc -no_timestamp $::env(ECO_RESULTS_DIR)/6_eco_preroute.sdc
     set marker [open $unchanged_marker w]
-    puts $marker "Written by flow/eco.tcl: nothing to fix on sign-off's parasitics ($summary); the routed block goes on unchanged."
+    puts $marker "Written by flow/eco.tcl: nothing to fix on $parasitics_source ($summary); the routed block goes on unchanged."
     close $marker
     exit
   }

@@ -110,6 +110,19 @@ in the run. Neither touched a source or a result of the flow.
 The second build's fill database has the same odb hash as final-c4-17 (f9dd4fd8). The netlists of all
 builds are identical.
 
+Each rebuild made the ECO round's stamp stale, so each sub-make ran the round again. The ``make views``
+sub-make was given no ECO_PARASITICS, so its round found no sign-off SPEF and timed the block on the
+placement estimate::
+
+    [WARNING FLW-0910] eco: no sign-off parasitics in .../build/signoff/aludra_dcs/parasitics, estimated from placement
+    [INFO FLW-0919] eco: nothing to fix on sign-off's parasitics (setup 25.6 ps, hold 9.8 ps, 0 slew and 0 capacitance violations, 0 clock nets to split); the routed block goes on unchanged
+
+The message named sign-off's parasitics wrongly. The round found nothing to fix, so the block again
+went on unchanged. Since then the recipe passes the ECO variables to the views sub-make as well, and
+the message names what the round timed on (``the placement estimate`` after FLW-0910). A check of
+the changed script on final-c4-17 (eco-c4-17c, ``make eco-repair``, signoff-3's SPEF) printed FLW-0930
+with the same figures as eco-c4-17b.
+
 After release-1 the round's messages were renumbered FLW-0930 to FLW-0932. The numbers 919, 922 and 923
 were already taken in flow/pre_grt.tcl and flow/pre_cts.tcl. The log lines quoted above show the numbers of
 the run.
