@@ -7,15 +7,18 @@ identical instances, one per camera pair, each between the feature extractor to 
 update unit to the south. These notes give what the chip integration needs beyond the port list of
 the Aludra-DCS interface (section "Ports").
 
-Every figure names the run that made it. The layout is final-c4-17, the release database (flow
-variant ``c5``). Its sign-off run is signoff-3, and its hand-off views were written by ``make views``
-in run views-c4-17 into ``build/views-c5``.
+Every figure names the run that made it. The layout is final-c4-17 (flow variant ``c5``). Its
+sign-off run is signoff-3, and its hand-off views were written by ``make views`` in run views-c4-17
+into ``build/views-c5``. The release run release-1 (``make signoff`` from a clean checkout) rebuilt
+the same netlist and DEF byte for byte, and its ECO round found nothing to fix, so these figures hold
+for the released database. The committed views come from views-c4-17b, which equals views-c4-17
+except for the generator line (runs/2026-12-23-release.rst).
 
 Views
 -----
 
 ``make views`` writes every view from one routed database into ``build/views-VARIANT``. The
-variant is ``eco`` by default and ``c5`` for final-c4-17. The LEF, both Liberty files and both SDCs
+variant is ``eco`` by default, ``c5`` for final-c4-17 and ``c5_eco2`` for its ECO round. The LEF, both Liberty files and both SDCs
 are committed under ``views/``, and sign-off holds them equal to a fresh build.
 
 ========================== ========= ================================================

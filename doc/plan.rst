@@ -241,21 +241,29 @@ The scan chains are stitched again after the gate split, in order of each flop's
 neighbours on a chain share a gate and the shift path between them sees almost no skew. The chains
 still run west to east, 752 or 753 flops each.
 
-The targets and their reasons:
+The targets and their reasons, with the release run's figures (release-1, ``make signoff`` from a
+clean checkout of commit 178e5e3; sign-off's figure, and the own check-clock on the global route of
+the same layout, grt-c4-17, where it says so):
 
-======================================== =============== ==============================================
-Figure                                   Target          Reason
-======================================== =============== ==============================================
-Mean insertion delay at SS               at most 320 ps  7 BUFx12f stages of about 30 ps with their
+======================================== =============== ============================================== ==========================
+Figure                                   Target          Reason                                         Measured
+======================================== =============== ============================================== ==========================
+Mean insertion delay at SS               at most 320 ps  7 BUFx12f stages of about 30 ps with their     298.3 ps, met
                                                          wire and one gate of about 50 ps; with 5% OCV
                                                          each 100 ps of unshared clock path costs about
                                                          10 ps of setup and of hold
-Spread between registers at SS           at most 70 ps   the clusters of the top differ in load and
-                                                         wire, and the gate level adds no depth
-Port registers from the mean, SS and FF  within 30 ps    the specification's 50 ps at sign-off, less
-                                                         the estimate's error on routed clock wire
-Clock-pin slew at TT                     under 50 ps     the specification's 60 ps with margin
-======================================== =============== ==============================================
+Spread between registers at SS           at most 70 ps   the clusters of the top differ in load and     82.6 ps, missed
+                                                         wire, and the gate level adds no depth         (sign-off's clock skew;
+                                                                                                        76.5 ps at grt-c4-17)
+Port registers from the mean, SS and FF  within 30 ps    the specification's 50 ps at sign-off, less    37.9 ps, missed; the
+                                                         the estimate's error on routed clock wire      specification's 50 ps met
+                                                                                                        (-34.8 ps at grt-c4-17)
+Clock-pin slew at TT                     under 50 ps     the specification's 60 ps with margin          41.9 ps, met
+======================================== =============== ============================================== ==========================
+
+The two missed targets are the plan's own and lie inside the specification's limits. Their cause: the
+clusters of the top tree differ in load. The offset ingress's port registers sit in a lightly loaded
+corner and are clocked early (runs/2026-12-23-clock-tree.rst).
 
 Clock wire follows the global router's rule: nets between clock buffers are routed on M4 to M7, and a
 net that drives gate or register clock pins takes the signal layers, mostly M2 and M3, like any other

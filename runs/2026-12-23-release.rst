@@ -1,5 +1,5 @@
 Release run: the ECO round judged, the round's gate, and make signoff from a clean checkout
-==========================================================================================
+===========================================================================================
 
 These notes cover three steps. Sign-off judged the ECO database eco-c4-17 (signoff-4e). The ECO round
 then got a gate that passes a clean block on unchanged (eco-c4-17b, views-c4-17b). Last, one
@@ -126,3 +126,40 @@ with the same figures as eco-c4-17b.
 After release-1 the round's messages were renumbered FLW-0930 to FLW-0932. The numbers 919, 922 and 923
 were already taken in flow/pre_grt.tcl and flow/pre_cts.tcl. The log lines quoted above show the numbers of
 the run.
+
+Verdict and figures
+~~~~~~~~~~~~~~~~~~~
+
+The whole sign-off run in the recipe (``signoff run signoff/aludra_dcs.toml -D variant=eco -D flow=base
+-j 8 --record``) judged the ECO variant, which is the routed block unchanged::
+
+    PASS  rebuilt      5 of 5 items passed, 1 s
+    ...
+    PASS  drc          3 of 3 items passed, 1621 s
+    PASS  mutants      2 of 2 items passed, 1670 s
+    SIGNOFF PASS aludra_dcs: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+
+The lock check does not apply in the clone, which has no locked folder beside it. Run in the
+repository on commit 9fa66e3 (``--only lock``), it passes (2 of 2). The record check wrote its 18 figures to
+the clone's runs/signoff.csv, and that file came out byte for byte the committed one (signoff-3),
+so runs/signoff.csv stands as recorded. Of the 96 figures in sign-off's report.json, all but the RTL
+simulation time equal those of signoff-3: setup +6.48 ps at SS, hold +19.44 ps SS, +11.94 ps TT,
++3.27 ps FF, port-register skew 37.9 ps, register skew 82.6 ps, mean arrival 298.3 ps at SS, 54,400
+placed cells, 76.04 mW, die 47,865 um2.
+
+Then the own checks ran on the ECO database (``make checks fourstate check-floorplan``). check-clock at
+CTS passed at SS, FF and TT: port registers within -20.2, -17.4 and -18.0 ps of the mean, clock-pin
+slew at TT 30.3 ps. check-vt passed (9.7% SLVT of 54,400 cells), and so did check-gating (11,835 of
+12,046 registers behind 1,421 gates) and check-cells (54,400 placed). check-scan shifted through all 16
+chains (752 and 753 flops, 12,046 in all). fourstate passed (3,051 cycles, 256 result beats), and so
+did check-floorplan (frozen die and core, macros, pins).
+
+``make signoff`` ended with exit status 0 at 19:53:13 UTC, after 4 h 06 min of wall time and a peak
+of 29.9 GB (/usr/bin/time -v). Three builds of the flow took about 3 hours of that. With the stamp
+fix, one build is needed, and the run would take about 1 h 45 min: about 58 minutes to GDS, 2 for the
+extraction, 10 for the ECO round, 10 for the views, 28 for sign-off and a few for the checks.
+
+Not run: ``signoff run --release`` on release-1's database. signoff-3r passed it on final-c4-17,
+whose netlist and DEF release-1 rebuilt byte for byte. The own check-clock on the global route
+(``CLOCK_STAGE=grt``) is not part of ``make checks``. On grt-c4-17 it fails its own 30 ps window at SS
+(-34.8 ps; doc/plan.rst lists this target as missed).

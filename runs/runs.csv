@@ -61,3 +61,4 @@ signoff-4e,sign-off,5.4,0,2.5,0,0,9074,,signoff on eco-c4-17 (variant c5_eco; no
 eco-c4-17b,ECO,6.5,0,4.2,,0,9067,54400,ECO with the violation gate on signoff-3's extraction (variant c5_eco2): FLW-0919 nothing to fix; DEF and netlist identical to final-c4-17
 views-c4-17b,hand-off views,,,,,,,,views from eco-c4-17b; equal to views-c4-17 except the generator line; committed under views/
 eco-c4-17c,ECO,6.5,0,4.2,,0,9067,54400,repair step of the changed script on final-c4-17 (variant c5_eco3): FLW-0930 nothing to fix on sign-off's parasitics
+release-1,make signoff (clean checkout),6.5,0,3.3,0,0,9067,54400,commit 178e5e3; SIGNOFF PASS (28 pass; lock n/a in the clone); netlist and DEF equal to final-c4-17; ECO found nothing to fix; own checks pass; 4 h 06 min with three flow builds (/dev/null a regular file on the host)

@@ -7,17 +7,18 @@ interpolates them bilinearly and correlates the result with the pixel's left fea
 groups of four channels. It is one flat ASAP7 block at 1.0 GHz with ten SRAM macros in a 4:1 outline,
 built with OpenROAD-flow-scripts.
 
-![Routed and filled Aludra-DCS (run final-c4-17): eight banks along the north edge around the central island, left queue south-west, offset queue north-east](doc/layout.png)
+![Routed and filled Aludra-DCS (final-c4-17, whose netlist and DEF release-1 rebuilt byte for byte): eight banks along the north edge around the central island, left queue south-west, offset queue north-east](doc/layout.png)
 
-**Status: signed off.** The routed block final-c4-17 gives SIGNOFF PASS in the full sign-off run
-(signoff-3, 29 checks pass, recorded in runs/signoff.csv) and in the release run
-(`signoff run --release`, signoff-3r, 30 checks pass), with `signoff/pending` empty and the die inside
-the frozen outline. Its clock tree is built by construction (doc/plan.rst, runs/2026-12-23-clock-tree.rst):
-every clock gate drives at most 12 registers directly, and the tree builder buffers the root alone.
-The ECO round (flow/eco.tcl) ran on final-c4-17 with sign-off's extraction and ended routed with no
-marker (eco-c4-17), but its database was not judged by sign-off in this pass, so the release is
-final-c4-17 itself (runs/2026-12-23-closure.rst). `make signoff` has not yet run from a clean
-checkout with an empty build folder: the stages ran through the same targets one by one.
+**Status: signed off.** One `make signoff` run from a clean checkout (release-1, commit 178e5e3,
+runs/2026-12-23-release.rst) gives SIGNOFF PASS for the block that it builds, recorded in
+runs/signoff.csv. `signoff/pending` is empty and the die lies inside the frozen outline. The clock tree
+is built by construction (doc/plan.rst, runs/2026-12-23-clock-tree.rst): every clock gate drives at
+most 12 registers directly, and the tree builder buffers the root alone. The ECO round found nothing
+to fix on sign-off's extraction and passed the routed block on unchanged. The released database is
+therefore the routed block itself, byte for byte final-c4-17 in netlist and DEF, which signoff-3 also
+passed and `signoff run --release` passed (signoff-3r). In release-1 the sub-makes of `make signoff`
+built the flow three times, because `/dev/null` is a regular file on this host and the stage stamps
+hashed it. Commit 0e8ff08 fixes that (the record gives the details).
 
 **RTL freeze.** The RTL is frozen from the commit "Lane: corner select in a stage of its own (L0)
 ahead of the horizontal interpolation" of 23 December 2026. The die of 437.724 x 109.350 um (47,865
@@ -25,37 +26,42 @@ um2) and the core of 435.564 x 107.190 um (46,688 um2) are fixed as numbers in f
 
 ## Targets and results
 
-All figures are from signoff-3 on final-c4-17 (commit 5c904c5) unless the run column says otherwise.
+All figures are from the sign-off step of release-1 (`make signoff` from a clean checkout of commit
+178e5e3) unless the run column says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, setup | 1.0 GHz at SS, 0.63 V, 100 C, 30 ps uncertainty | WNS +6.5 ps (func SS) | signoff-3 |
-| Hold | met at SS, TT and FF, 8 ps uncertainty | +19.4 ps SS, +11.9 ps TT, +3.3 ps FF | signoff-3 |
-| Port-register clock skew | within 50 ps of the mean | 37.9 ps | signoff-3 |
-| Clock-pin slew | at most 60 ps at TT | 41.9 ps | signoff-3 |
-| Data-pin slew | at most 320 ps | no pin over | signoff-3 |
-| Placed cells | about 50,000 | 54,400 routed, 50,919 synthesized | signoff-3 |
+| Clock, setup | 1.0 GHz at SS, 0.63 V, 100 C, 30 ps uncertainty | WNS +6.5 ps (func SS) | release-1 |
+| Hold | met at SS, TT and FF, 8 ps uncertainty | +19.4 ps SS, +11.9 ps TT, +3.3 ps FF | release-1 |
+| Port-register clock skew | within 50 ps of the mean | 37.9 ps | release-1 |
+| Clock-pin slew | at most 60 ps at TT | 41.9 ps | release-1 |
+| Data-pin slew | at most 320 ps | no pin over | release-1 |
+| Placed cells | about 50,000 | 54,400 routed, 50,919 synthesized | release-1 |
 | Channels per cycle | 4 to 16, nearest 50,000 cells | 4 | synth-c4 |
-| Sustained throughput, scaled to 8 channels | at least 0.4 points a cycle | 0.50 (0.25 at 4 channels) | signoff-3 bench |
-| Outline | 4:1, 46% starting utilization, frozen die | 437.724 x 109.350 um, 47,865 um2 | signoff-3 |
-| SLVT share | at most 32% of cells | 9.7% | check-vt on final-c4-17 |
-| Static IR drop | 2% per rail | 1.51% | signoff-3 |
-| Power on the workload | (estimate) | 76.0 mW, 58.0 mW of it SRAM estimates | signoff-3 |
-| DRC, LVS | kit deck clean, every pin traced | 0 beyond the stock block, pass, 0 router markers | signoff-3 |
+| Sustained throughput, scaled to 8 channels | at least 0.4 points a cycle | 0.50 (0.25 at 4 channels) | release-1 bench |
+| Outline | 4:1, 46% starting utilization, frozen die | 437.724 x 109.350 um, 47,865 um2 | release-1 |
+| SLVT share | at most 32% of cells | 9.7% | check-vt in release-1 |
+| Static IR drop | 2% per rail | 1.51% | release-1 |
+| Power on the workload | (estimate) | 76.0 mW, 58.0 mW of it SRAM estimates | release-1 |
+| DRC, LVS | kit deck clean, every pin traced | 0 beyond the stock block, pass, 0 router markers | release-1 |
 
 SRAM timing and power rest on typical-only views and the specification's estimates. Each run is
 described in `runs/`, with the table of all runs in `runs/runs.csv`.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. Its views, built by `make views` from final-c4-17
-(views-c4-17) and held equal to a fresh build by sign-off's rebuilt check, are in `views/`:
+Release 1.0 is the commit tagged `v1.0`. Its figures come from release-1, one `make signoff` from a
+clean checkout of commit 178e5e3 (runs/2026-12-23-release.rst). The commits after that one change the
+stamp hashing of the Makefile (0e8ff08), the numbers of the ECO round's messages, and the docs and
+records. The views in `views/` were built by `make views` from the routed block (views-c4-17b), and
+release-1's rebuilt check held them equal to the views that it built:
 `aludra_dcs.lef`, `aludra_dcs_ss.lib`, `aludra_dcs_ff.lib`, and one self-contained SDC for each mode,
 `aludra_dcs.func.sdc` and `aludra_dcs.shift.sdc`. GDS, netlist and SPEF are built, not committed.
 doc/integration.rst gives the clock insertion, pins, orientations, scan chains and budgets.
 Listed weaknesses: the mutant survivors (runs and doc/plan.rst give their reasons), the four-state
 simulation runs on the Verilog that Yosys elaborates because Icarus 13 cannot read the RTL, SRAM
-figures are estimates, and the ECO database of eco-c4-17 was not signed off.
+figures are estimates, and two of the plan's own clock targets are missed inside the specification's
+limits (register spread 82.6 ps against 70, port registers 37.9 ps against 30; doc/plan.rst).
 
 ## Layout of the repository
 
@@ -96,8 +102,8 @@ acts only on a violation there (negative setup or hold slack, a slew or capacita
 net): it then repairs, splits clock nets with long routed wire, and reroutes only the nets that it
 touched. With nothing to fix it says so and passes the routed block on unchanged.
 `make signoff` rebuilds every stage, runs the ECO round on sign-off's own parasitics, writes the views,
-runs the whole `signoff` and the own checks; it takes hours and runs outside CI. It has not yet run
-end to end from a clean checkout: so far the stages ran one by one (runs/2026-12-23-closure.rst).
+runs the whole `signoff` and the own checks; it takes hours and runs outside CI. Its run from a clean
+checkout is release-1 (runs/2026-12-23-release.rst).
 The committed views come from `make views VIEWS_VARIANT=c5_eco2`, the ECO round on final-c4-17 that
 found nothing to fix (SS and FF Liberty each from a session of its own, clock-to-output of
 `cor_tvalid` 487.4 ps at SS and 278.0 ps at FF at 5 fF).
