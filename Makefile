@@ -108,7 +108,10 @@ ECO_FINISH = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 .PHONY: eco-repair eco-route
 eco: $(ECO_STAMP)
 
-$(ECO_STAMP): $(STAMPS)/final.done flow/eco.tcl
+$(STAMPS)/$(ECO_VARIANT).sha: $(STAMPS)/final.sha FORCE
+	$(call content_stamp,$(ECO_VARIANT),$< flow/eco.tcl)
+
+$(ECO_STAMP): $(STAMPS)/$(ECO_VARIANT).sha $(STAMPS)/final.done
 	$(ECO_REPAIR)
 	$(ECO_ROUTE)
 	$(ECO_FINISH)
@@ -121,6 +124,42 @@ eco-repair:
 eco-route:
 	$(ECO_ROUTE)
 	$(ECO_FINISH)
+
+# RELEASE 1.1 ECO
+# The change is applied to a copy of the sources (eco/eco1.mk). Its RTL is synthesized as the
+# flow synthesizes 1.0, for the equivalence proof, and eco/eco1/layout.tcl adds the new cells to
+# release 1.0's signed-off database (the ECO round's variant) in two sessions, edit and route. The
+# flow's own final report and GDS steps finish the variant eco1.
+include eco/eco1.mk
+
+ECO1_SYNTH_RUN = $(ORFS) FLOW_VARIANT=eco1_synth \
+                 VERILOG_FILES="$(abspath $(ECO1_SOURCE))/rtl/dcs_pkg.sv $$(ls $(abspath $(ECO1_SOURCE))/rtl/*.sv | grep -v /dcs_pkg.sv | tr "\n" " ")"
+ECO1_INPUT_VARIANT ?= eco
+ECO1_PARASITICS ?= build/signoff-parasitics/parasitics
+ECO1_RUN = $(ORFS) FLOW_VARIANT=eco1 run RUN_SCRIPT=$(CURDIR)/eco/eco1/layout.tcl \
+           ECO_INPUT_DIR=$(abspath $(BUILD)/results/asap7/aludra_dcs/$(ECO1_INPUT_VARIANT)) \
+           ECO_RESULTS_DIR=$(abspath $(BUILD)/results/asap7/aludra_dcs/eco1) ECO_PARASITICS=$(abspath $(ECO1_PARASITICS))
+
+.PHONY: eco1-synth eco1
+eco1-synth: $(STAMPS)/eco1_synth.done
+eco1: $(STAMPS)/eco1.done
+
+$(STAMPS)/eco1_synth.sha: eco1-source FORCE
+	$(call content_stamp,eco1_synth,$(ECO1_SOURCE)/rtl/*.sv $(SYNTH_INPUTS))
+
+$(STAMPS)/eco1_synth.done: $(STAMPS)/eco1_synth.sha
+	$(ECO1_SYNTH_RUN) clean_synth
+	$(ECO1_SYNTH_RUN) do-yosys-canonicalize do-yosys
+	touch $@
+
+$(STAMPS)/eco1.sha: $(STAMPS)/$(ECO_VARIANT).sha FORCE
+	$(call content_stamp,eco1,$< eco/eco1/layout.tcl)
+
+$(STAMPS)/eco1.done: $(STAMPS)/eco1.sha $(ECO_STAMP)
+	$(ECO1_RUN) ECO_STEP=edit RUN_LOG_NAME_STEM=6_eco1_edit
+	$(ECO1_RUN) ECO_STEP=route RUN_LOG_NAME_STEM=6_eco1_route
+	$(ORFS) FLOW_VARIANT=eco1 do-6_report do-gds
+	touch $@
 
 # HAND-OFF VIEWS
 # The views come from the routed block of VIEWS_VARIANT, by default the ECO round's, and land in
@@ -147,10 +186,12 @@ views: $(VIEWS_STAMP)
 	cp $(VIEWS_RESULTS)/6_final.v $(VIEWS)/aludra_dcs.v
 	cp $(VIEWS_RESULTS)/6_final.spef $(VIEWS)/aludra_dcs.spef
 
-# The committed views change only on purpose, from a finished make views.
+# The committed views change only on purpose, from a finished make views. The ECO's views have
+# a folder of their own.
+VIEWS_FOLDER = views$(if $(filter eco1,$(VIEWS_VARIANT)),/eco1)
 views-update:
-	mkdir -p views
-	cp $(addprefix $(VIEWS)/,$(VIEWS_COMMITTED)) views/
+	mkdir -p $(VIEWS_FOLDER)
+	cp $(addprefix $(VIEWS)/,$(VIEWS_COMMITTED)) $(VIEWS_FOLDER)/
 
 # FLOORPLAN AND SCAN CHECK
 check-floorplan: $(STAMPS)/place.done
@@ -205,6 +246,23 @@ check-scan: $(STAMPS)/final.done
 
 checks: check-clock check-vt check-gating check-cells check-scan
 
+# The ECO keeps the clock tree, placement and scan chains of release 1.0. Its clock arrivals are
+# judged on the routed block with sign-off's extraction of it, one corner a session.
+ECO1_ODB := $(BUILD)/results/asap7/aludra_dcs/eco1/6_final.odb
+ECO1_SIGNOFF_PARASITICS ?= build/signoff/aludra_dcs_eco1/parasitics
+.PHONY: checks-eco1 fourstate-eco1
+checks-eco1: eco1
+	for corner in slow fast typical; do \
+	  $(ORFS) FLOW_VARIANT=eco1 run RUN_SCRIPT=$(CURDIR)/scripts/check_clock_tree.tcl \
+	    RUN_LOG_NAME_STEM=check_clock_final_$$corner CORNERS=$$corner CLOCK_ODB=6_final.odb CLOCK_SDC=6_final.sdc \
+	    CLOCK_SPEF=$(abspath $(ECO1_SIGNOFF_PARASITICS))/$$(case $$corner in slow) echo SS;; fast) echo FF;; *) echo TT;; esac).spef \
+	    SIGNOFF_MODE=func TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' || exit 1; \
+	done
+	$(MAKE) check-vt check-gating check-cells check-scan CHECK_ODB=$(ECO1_ODB) SCAN=$(BUILD)/scan-eco1
+
+fourstate-eco1: eco1-source
+	RTL_ROOT=$(abspath $(ECO1_SOURCE)) OUT=$(abspath build/fourstate-eco1) FRONT_END=slang tests/fourstate/run.sh
+
 # MODEL AND CASES
 .PHONY: cases test test-function test-early signoff fourstate picture
 cases:
@@ -223,7 +281,12 @@ test-function:
 test-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) -j $(NUM_CORES) --out $(SIGNOFF_OUT)/early
 
-test: test-function place test-early check-floorplan
+# The ECO's bench runs on the patched copy, with the cases that its model writes.
+ECO1_SIGNOFF_CONFIG := signoff/aludra_dcs_eco1.toml
+test-eco1: eco1-function
+	signoff run $(ECO1_SIGNOFF_CONFIG) --only lock,design,bench -j $(NUM_CORES) --out $(SIGNOFF_OUT)/eco1
+
+test: test-function test-eco1 place test-early check-floorplan
 
 # LAYOUT PICTURE
 # doc/layout.png is generated: make picture DEF=<a DEF written from the stage's database>
@@ -261,3 +324,8 @@ signoff: final
 	  ECO_PARASITICS=$(SIGNOFF_PARASITICS)/parasitics
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(SIGNOFF_ECO) -D flow=$(FLOW_VARIANT) -j $(NUM_CORES) --record
 	$(MAKE) checks fourstate check-floorplan CHECK_ODB=$(BUILD)/results/asap7/aludra_dcs/$(SIGNOFF_ECO)/6_final.odb
+	$(MAKE) eco1-function eco1-synth
+	$(MAKE) views VIEWS_VARIANT=eco1 ECO1_INPUT_VARIANT=$(SIGNOFF_ECO) ECO1_PARASITICS=$(SIGNOFF_PARASITICS)/parasitics \
+	  ECO_INPUT_VARIANT=$(FLOW_VARIANT) ECO_VARIANT=$(SIGNOFF_ECO) ECO_PARASITICS=$(SIGNOFF_PARASITICS)/parasitics
+	signoff run $(ECO1_SIGNOFF_CONFIG) -j $(NUM_CORES) --record
+	$(MAKE) checks-eco1 fourstate-eco1
