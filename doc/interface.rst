@@ -89,7 +89,17 @@ Results
 
 Results leave in pixel order, eight beats a pixel, points 0 to 7, with ``cor_tlast`` on point 7. Each
 beat holds the eight group correlations of one point as INT8, group g (channels 4g to 4g+3) in bits
-8g+7 to 8g. The plan gives the arithmetic, which the C model in model/ implements bit for bit.
+8g+7 to 8g. The plan gives the arithmetic, which the C model in model/ implements bit for bit. The
+range of a correlation depends on the release:
+
+======= ============= ==========================================================================
+Release Range         Note
+======= ============= ==========================================================================
+1.0     -128 to 127   a sum below the range leaves as -128
+1.1     -127 to 127   a sum below the range, or exactly -128 after the shift, leaves as -127
+======= ============= ==========================================================================
+
+Release 1.1 changes no port, stream, configuration beat, throughput or latency.
 
 Ordering and flow control
 -------------------------

@@ -30,13 +30,24 @@ Step                                           Width        Range
 ``v = h0(16 - fy) + h1 fy``                    17 bits      -32768 to 32512
 ``s = (v + 128) >> 8``, arithmetic             8 bits       -128 to 127
 ``S_g = sum of s_i l_i, i = 4g to 4g+3``       18 bits      -65024 to 65536
-``R_g = sat8((S_g + r) >> shift)``             8 bits       -128 to 127
+``R_g = sat8((S_g + r) >> shift)``             8 bits       by release, below
 ============================================== ============ ===========================
 
 Here l_i is channel i of the left vector, r is ``1 << (shift - 1)`` for a shift above 0 and 0 for a
-shift of 0, the shift is arithmetic, and sat8 clamps to -128 to 127. The hardware forms
-``h = 16a + (b - a) fx`` and ``v = 16 h0 + (h1 - h0) fy``, which are the same values. The C model in
-model/ implements exactly this table.
+shift of 0, and the shift is arithmetic. sat8 clamps to the result range of the release:
+
+======= =================== =====================================================================
+Release Range of ``R_g``    A value of -128 after the shift
+======= =================== =====================================================================
+1.0     -128 to 127         leaves as -128, whether saturated from below or exact
+1.1     -127 to 127         leaves as -127, whether saturated from below or exact
+======= =================== =====================================================================
+
+Release 1.1 makes the range symmetric, so that every result has an INT8 negation, which the
+symmetric quantization of the update unit's arithmetic assumes. Every other result is the same in
+both releases. The hardware forms ``h = 16a + (b - a) fx`` and ``v = 16 h0 + (h1 - h0) fy``, which
+are the same values. The C model in model/ implements exactly this table for release 1.0, and the
+copy that eco/eco1 patches implements it for release 1.1.
 
 Memories
 --------

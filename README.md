@@ -90,7 +90,8 @@ The test command, which CI runs, is:
 
     make test
 
-It runs the function checks of `signoff` (lock, design, bench, coverage, mutants), the flow through placement,
+It runs the function checks of `signoff` (lock, design, bench, coverage, mutants), the ECO's bench on its
+patched copy (`make test-eco1`: lock, design, bench), the flow through placement,
 `signoff --early` on the placed database and the floorplan check. Other targets: `make cases`
 regenerates `tests/cases` from the model, `make synth`, `floorplan`, `place`, `cts`, `route` and
 `final` run the flow stage by stage, `make eco` runs the ECO round on the routed database,
