@@ -136,6 +136,7 @@ ECO1_SYNTH_RUN = $(ORFS) FLOW_VARIANT=eco1_synth \
                  VERILOG_FILES="$(abspath $(ECO1_SOURCE))/rtl/dcs_pkg.sv $$(ls $(abspath $(ECO1_SOURCE))/rtl/*.sv | grep -v /dcs_pkg.sv | tr "\n" " ")"
 ECO1_INPUT_VARIANT ?= eco
 ECO1_PARASITICS ?= build/signoff-parasitics/parasitics
+ECO1_RESULTS := $(BUILD)/results/asap7/aludra_dcs/eco1
 ECO1_RUN = $(ORFS) FLOW_VARIANT=eco1 run RUN_SCRIPT=$(CURDIR)/eco/eco1/layout.tcl \
            ECO_INPUT_DIR=$(abspath $(BUILD)/results/asap7/aludra_dcs/$(ECO1_INPUT_VARIANT)) \
            ECO_RESULTS_DIR=$(abspath $(BUILD)/results/asap7/aludra_dcs/eco1) ECO_PARASITICS=$(abspath $(ECO1_PARASITICS))
@@ -153,11 +154,16 @@ $(STAMPS)/eco1_synth.done: $(STAMPS)/eco1_synth.sha
 	touch $@
 
 $(STAMPS)/eco1.sha: $(STAMPS)/$(ECO_VARIANT).sha FORCE
-	$(call content_stamp,eco1,$< eco/eco1/layout.tcl)
+	$(call content_stamp,eco1,$< eco/eco1/layout.tcl eco/eco1/hold_nets.py eco/eco1/splice_def.py)
 
 $(STAMPS)/eco1.done: $(STAMPS)/eco1.sha $(ECO_STAMP)
 	$(ECO1_RUN) ECO_STEP=edit RUN_LOG_NAME_STEM=6_eco1_edit
+	python3 eco/eco1/hold_nets.py $(ECO1_RESULTS)/6_eco1_edit.def $(ECO1_RESULTS)/6_eco1_nets.txt \
+	  $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(ECO1_RESULTS)/6_eco1_held.def
 	$(ECO1_RUN) ECO_STEP=route RUN_LOG_NAME_STEM=6_eco1_route
+	python3 eco/eco1/splice_def.py $(ECO1_RESULTS)/6_eco1_edit.def $(ECO1_RESULTS)/6_eco1_routed.def \
+	  $(ECO1_RESULTS)/6_eco1_nets.txt $(ECO1_RESULTS)/6_eco1_spliced.def
+	$(ECO1_RUN) ECO_STEP=fill RUN_LOG_NAME_STEM=6_eco1_fill
 	$(ORFS) FLOW_VARIANT=eco1 do-6_report do-gds
 	touch $@
 

@@ -6,8 +6,9 @@ source $::env(SCRIPTS_DIR)/load.tcl
 # The new logic drives the existing bit 0 net, so that every register behind it keeps its
 # connection, and the old driver feeds the new gate.
 if {$::env(ECO_STEP) eq "edit"} {
+  # The ECO round of 1.0 writes no 6_final.sdc, so the fill stage's SDC comes with the database.
   set ::env(RESULTS_DIR) $::env(ECO_INPUT_DIR)
-  load_design 6_final.odb 6_final.sdc
+  load_design 6_final.odb 6_1_fill.sdc
   set block [ord::get_db_block]
   set db [ord::get_db]
 
@@ -95,33 +96,45 @@ if {$::env(ECO_STEP) eq "edit"} {
     dict set free $y [dcs_free_intervals $cells]
   }
 
-  # The place nearest a point for a cell of the given width, on the site grid
-  proc dcs_nearest_place {free width site_width target_x target_y} {
-    set best {}
-    set best_distance inf
+  # The free place nearest a point for a cell, on the site grid, with no M1 or M2 wire of another
+  # net over it. Those nets keep their wires, so the new cell's pins must be reachable from M2.
+  proc dcs_nearest_place {free width height site_width target_x target_y blocked reach} {
+    set candidates {}
     dict for {y intervals} $free {
+      if {abs($y - $target_y) > $reach} continue
       foreach interval $intervals {
         lassign $interval left right
-        if {$right - $left < $width} continue
-        set x [expr {$target_x - $width / 2}]
-        set x [expr {max($left, min($right - $width, $x))}]
-        set x [expr {$left + (($x - $left) / $site_width) * $site_width}]
-        set distance [expr {abs($x + $width / 2 - $target_x) + abs($y - $target_y)}]
-        if {$distance < $best_distance} {
-          set best_distance $distance
-          set best [list $x $y]
+        for {set x $left} {$x + $width <= $right} {incr x $site_width} {
+          if {abs($x + $width / 2 - $target_x) > $reach} continue
+          lappend candidates [list [expr {abs($x + $width / 2 - $target_x) + abs($y - $target_y)}] $x $y]
         }
       }
     }
-    return $best
+    foreach candidate [lsort -integer -index 0 $candidates] {
+      lassign $candidate distance x y
+      set clear 1
+      foreach rect $blocked {
+        lassign $rect x1 y1 x2 y2
+        if {$x1 < $x + $width && $x2 > $x && $y1 < $y + $height && $y2 > $y} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        return [list $x $y]
+      }
+    }
+    return {}
   }
 
   set removed_fills {}
   set added {}
   proc dcs_place {inst target_x target_y} {
     upvar #0 free free fills fills removed_fills removed_fills site_width site_width row_orient row_orient
+    upvar #0 blocked blocked reach reach
     set width [[$inst getMaster] getWidth]
-    set place [dcs_nearest_place $free $width $site_width $target_x $target_y]
+    set height [[$inst getMaster] getHeight]
+    set place [dcs_nearest_place $free $width $height $site_width $target_x $target_y $blocked $reach]
     if {![llength $place]} {
       utl::error FLW 944 "eco1: no free sites for [$inst getName]"
     }
@@ -157,15 +170,10 @@ if {$::env(ECO_STEP) eq "edit"} {
     $inst setPlacementStatus PLACED
   }
 
-  # NEW LOGIC
-  global_route -start_incremental
-  set touched {}
+  # TARGETS
+  # Near the drivers of the eight result bits of each lane
+  set targets {}
   dict for {lane bits} $lanes {
-    set tag [string map {u_ {} . _} $lane]
-    set result [dict get $bits 0]
-    set old_driver [dcs_driver $result]
-
-    # Near the drivers of the eight result bits
     set xs {}
     set ys {}
     foreach bit {0 1 2 3 4 5 6 7} {
@@ -173,8 +181,76 @@ if {$::env(ECO_STEP) eq "edit"} {
       lappend xs $x
       lappend ys $y
     }
-    set target_x [expr {[tcl::mathop::+ {*}$xs] / 8}]
-    set target_y [expr {[tcl::mathop::+ {*}$ys] / 8}]
+    dict set targets $lane [list [expr {[tcl::mathop::+ {*}$xs] / 8}] [expr {[tcl::mathop::+ {*}$ys] / 8}]]
+  }
+
+  # M1 AND M2 WIRES NEAR THE TARGETS
+  # Segments and vias within reach of a target, grown by one spacing (18 nm)
+  set reach 15000
+  set margin 18
+  set blocked {}
+  proc dcs_near {x1 y1 x2 y2} {
+    upvar #0 targets targets reach reach
+    dict for {lane target} $targets {
+      lassign $target tx ty
+      if {$x2 > $tx - 2 * $reach && $x1 < $tx + 2 * $reach && $y2 > $ty - 2 * $reach && $y1 < $ty + 2 * $reach} {
+        return 1
+      }
+    }
+    return 0
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    set layer ""
+    set width 0
+    set point {}
+    for {set op [$decoder next]} {$op != $odb::dbWireDecoder_END_DECODE} {set op [$decoder next]} {
+      if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT} {
+        set layer [[$decoder getLayer] getName]
+        set width [[$decoder getLayer] getWidth]
+        set point {}
+        if {$op == $odb::dbWireDecoder_JUNCTION} {
+          set point [lrange [[$net getWire] getCoord [$decoder getJunctionValue]] 0 1]
+        }
+      } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+        set next [lrange [expr {$op == $odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
+        if {[llength $point] && $layer in {M1 M2}} {
+          set grow [expr {$width / 2 + $margin}]
+          set x1 [expr {min([lindex $point 0], [lindex $next 0]) - $grow}]
+          set y1 [expr {min([lindex $point 1], [lindex $next 1]) - $grow}]
+          set x2 [expr {max([lindex $point 0], [lindex $next 0]) + $grow}]
+          set y2 [expr {max([lindex $point 1], [lindex $next 1]) + $grow}]
+          if {[dcs_near $x1 $y1 $x2 $y2]} {
+            lappend blocked [list $x1 $y1 $x2 $y2]
+          }
+        }
+        set point $next
+      } elseif {$op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA} {
+        set via [expr {$op == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+        set bottom [[$via getBottomLayer] getName]
+        if {[llength $point] && $bottom in {M1 M2}} {
+          lassign $point x y
+          set grow [expr {18 + $margin}]
+          if {[dcs_near [expr {$x - $grow}] [expr {$y - $grow}] [expr {$x + $grow}] [expr {$y + $grow}]]} {
+            lappend blocked [list [expr {$x - $grow}] [expr {$y - $grow}] [expr {$x + $grow}] [expr {$y + $grow}]]
+          }
+        }
+        set layer [expr {$layer eq $bottom ? [[$via getTopLayer] getName] : $bottom}]
+        set width [[[$block getTech] findLayer $layer] getWidth]
+      }
+    }
+  }
+  utl::info FLW 949 "eco1: [llength $blocked] M1 and M2 shapes of other nets near the new cells"
+
+  # NEW LOGIC
+  set touched {}
+  dict for {lane bits} $lanes {
+    set tag [string map {u_ {} . _} $lane]
+    set result [dict get $bits 0]
+    set old_driver [dcs_driver $result]
+    lassign [dict get $targets $lane] target_x target_y
 
     set unclamped [odb::dbNet_create $block eco1_${tag}_result0_unclamped]
     $old_driver disconnect
@@ -211,17 +287,22 @@ if {$::env(ECO_STEP) eq "edit"} {
     dict for {bit net} $bits {
       dict set touched [$net getName] $net
     }
+    foreach net [list $unclamped $low_zero $high_zero] {
+      dict set touched [$net getName] $net
+    }
   }
   global_connect
 
   # TOUCHED NETS
-  # Every result net gained a load or a driver, so it loses its wires and is routed afresh.
+  # Every result net gained a load or a driver, so it loses its wires and is routed afresh with
+  # the new nets.
+  set rerouted 0
   dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
+      incr rerouted
     }
   }
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco1_congestion.rpt
   check_placement -verbose
 
   # CHANGES
@@ -233,23 +314,50 @@ if {$::env(ECO_STEP) eq "edit"} {
   foreach name $removed_fills {
     utl::info FLW 946 "eco1: removed fill cell $name"
   }
-  utl::info FLW 947 "eco1: [llength $added] cells added, [llength $removed_fills] fill cells removed, [dict size $touched] nets rerouted and [expr {3 * [dict size $lanes]}] new nets"
+  utl::info FLW 947 "eco1: [llength $added] cells added, [llength $removed_fills] fill cells removed, $rerouted nets rerouted and [expr {[dict size $touched] - $rerouted}] new nets"
 
   file mkdir $::env(ECO_RESULTS_DIR)
   write_db $::env(ECO_RESULTS_DIR)/6_eco1_edit.odb
   write_sdc -no_timestamp $::env(ECO_RESULTS_DIR)/6_eco1_edit.sdc
-} else {
-  # ROUTING AND FILL
-  set ::env(RESULTS_DIR) $::env(ECO_RESULTS_DIR)
-  load_design 6_eco1_edit.odb 6_eco1_edit.sdc
-  set_propagated_clock [all_clocks]
+  write_def $::env(ECO_RESULTS_DIR)/6_eco1_edit.def
+  set file [open $::env(ECO_RESULTS_DIR)/6_eco1_nets.txt w]
+  puts $file [join [dict keys $touched] \n]
+  close $file
+  exit
+}
+
+# LIBRARIES FOR THE DEF SESSIONS
+# The router reworks the wires of every net in its boxes, and on the routed block of 1.0 it
+# stopped with DRT-1231 on a scan enable pin that the ECO does not touch. So the route reads a
+# DEF in which every other net is held as a special net with its own shapes
+# (eco/eco1/hold_nets.py), and only the ECO's nets are routed. Their wiring is then spliced into
+# the DEF of the edit (eco/eco1/splice_def.py).
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+
+if {$::env(ECO_STEP) eq "route"} {
+  read_def $::env(ECO_RESULTS_DIR)/6_eco1_held.def
+
+  # ROUTE
+  source $::env(FASTROUTE_TCL)
+  global_route -congestion_report_file $::env(REPORTS_DIR)/eco1_congestion.rpt
   detailed_route -output_drc $::env(REPORTS_DIR)/eco1_route_drc.rpt -verbose 1 \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+  write_def $::env(ECO_RESULTS_DIR)/6_eco1_routed.def
+} else {
+  # FILL
+  # The spliced DEF holds every wire of 1.0 and the ECO's routed nets.
+  read_def $::env(ECO_RESULTS_DIR)/6_eco1_spliced.def
   filler_placement -prefix ECO1_FILL_ $::env(FILL_CELLS)
+  add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
   global_connect
   check_placement -verbose
 
   # The variant starts from fill, so that the flow's own final report and GDS steps finish it.
   write_db $::env(ECO_RESULTS_DIR)/6_1_fill.odb
-  write_sdc -no_timestamp $::env(ECO_RESULTS_DIR)/6_1_fill.sdc
+  file copy -force $::env(ECO_RESULTS_DIR)/6_eco1_edit.sdc $::env(ECO_RESULTS_DIR)/6_1_fill.sdc
 }
