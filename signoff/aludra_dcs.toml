@@ -32,9 +32,10 @@ model = ["rtl/macro_models/fakeram7_128x64.sv"]
 name = "func"
 sdc = ["constraints/aludra_dcs.sdc"]
 
+# The second file frees scan_en again after the first holds it high.
 [[mode]]
 name = "shift"
-sdc = ["constraints/aludra_dcs.sdc"]
+sdc = ["constraints/aludra_dcs.sdc", "constraints/aludra_dcs_shift.sdc"]
 
 # SCAN
 [[inserted]]

@@ -13,12 +13,10 @@ gds = "build/flow/results/asap7/aludra_dcs/eco1/6_final.gds"
 # RELEASE 1.0 STAYS
 # The start is release 1.0's signed-off database, as make signoff builds it. The ECO adds its
 # cells in free sites, so every cell of 1.0 keeps its place. Fill cells under the new cells are
-# taken out and the gaps beside them refilled.
+# taken out and the gaps beside them refilled, which the frozen check does not count.
 [frozen]
 start = "build/flow/results/asap7/aludra_dcs/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["FILLER*", "ECO1_FILL_*"]
-reason = "fill cells under the six new cells are removed, and filler_placement refills the sites left beside them (ECO1_FILL_*); no other cell of 1.0 moves"
 
 # ECO TARGETS
 # The cone is bit 0 of the result in each of the two lanes: two NOR3 and one AO31 a lane, six
@@ -57,6 +55,7 @@ model = ["rtl/macro_models/fakeram7_128x64.sv"]
 name = "func"
 sdc = ["constraints/aludra_dcs.sdc"]
 
+# The second file frees scan_en again after the first holds it high.
 [[mode]]
 name = "shift"
 sdc = ["constraints/aludra_dcs.sdc", "constraints/aludra_dcs_shift.sdc"]

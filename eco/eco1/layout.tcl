@@ -4,7 +4,9 @@ source $::env(SCRIPTS_DIR)/load.tcl
 # buffer capture. Release 1.1 turns a result of -128 into -127, so bit 0 of the result becomes
 #   bit0 | (bit7 & !bit6 & !bit5 & !bit4 & !bit3 & !bit2 & !bit1)
 # The new logic drives the existing bit 0 net, so that every register behind it keeps its
-# connection, and the old driver feeds the new gate.
+# connection, and the old driver feeds the new gate. Bits 4 to 6 arrive late, and the two gates
+# took 101 ps on them in the low threshold flavour (setup -4.3 ps at SS), so the new cells are
+# SLVT. Cells and nets have names of their own, since a netlist cannot give one name to both.
 if {$::env(ECO_STEP) eq "edit"} {
   # The ECO round of 1.0 writes no 6_final.sdc, so the fill stage's SDC comes with the database.
   set ::env(RESULTS_DIR) $::env(ECO_INPUT_DIR)
@@ -259,21 +261,21 @@ if {$::env(ECO_STEP) eq "edit"} {
     set high_zero [odb::dbNet_create $block eco1_${tag}_high_zero]
 
     # bits 1 to 3 all zero
-    set low [odb::dbInst_create $block [$db findMaster NOR3x1_ASAP7_75t_L] eco1_${tag}_low_zero]
+    set low [odb::dbInst_create $block [$db findMaster NOR3x1_ASAP7_75t_SL] eco1_${tag}_low_nor]
     [$low findITerm A] connect [dict get $bits 1]
     [$low findITerm B] connect [dict get $bits 2]
     [$low findITerm C] connect [dict get $bits 3]
     [$low findITerm Y] connect $low_zero
 
     # bits 4 to 6 all zero
-    set high [odb::dbInst_create $block [$db findMaster NOR3x1_ASAP7_75t_L] eco1_${tag}_high_zero]
+    set high [odb::dbInst_create $block [$db findMaster NOR3x1_ASAP7_75t_SL] eco1_${tag}_high_nor]
     [$high findITerm A] connect [dict get $bits 4]
     [$high findITerm B] connect [dict get $bits 5]
     [$high findITerm C] connect [dict get $bits 6]
     [$high findITerm Y] connect $high_zero
 
     # -128 becomes -127
-    set clamp [odb::dbInst_create $block [$db findMaster AO31x2_ASAP7_75t_L] eco1_${tag}_result0]
+    set clamp [odb::dbInst_create $block [$db findMaster AO31x2_ASAP7_75t_SL] eco1_${tag}_clamp]
     [$clamp findITerm A1] connect $low_zero
     [$clamp findITerm A2] connect $high_zero
     [$clamp findITerm A3] connect [dict get $bits 7]
