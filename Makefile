@@ -128,8 +128,9 @@ eco-route:
 # RELEASE 1.1 ECO
 # The change is applied to a copy of the sources (eco/eco1.mk). Its RTL is synthesized as the
 # flow synthesizes 1.0, for the equivalence proof, and eco/eco1/layout.tcl adds the new cells to
-# release 1.0's signed-off database (the ECO round's variant) in two sessions, edit and route. The
-# flow's own final report and GDS steps finish the variant eco1.
+# release 1.0's signed-off database (the ECO round's variant). The route runs with every other net
+# held, and a route whose nets break a rule is tried again with the held shapes near the faults
+# grown, three times at most. The flow's own final report and GDS steps finish the variant eco1.
 include eco/eco1.mk
 
 ECO1_SYNTH_RUN = $(ORFS) FLOW_VARIANT=eco1_synth \
@@ -154,17 +155,25 @@ $(STAMPS)/eco1_synth.done: $(STAMPS)/eco1_synth.sha
 	touch $@
 
 $(STAMPS)/eco1.sha: $(STAMPS)/$(ECO_VARIANT).sha FORCE
-	$(call content_stamp,eco1,$< eco/eco1/layout.tcl eco/eco1/hold_nets.py eco/eco1/splice_def.py)
+	$(call content_stamp,eco1,$< eco/eco1/layout.tcl eco/eco1/hold_nets.py eco/eco1/check_wires.py)
 
 $(STAMPS)/eco1.done: $(STAMPS)/eco1.sha $(ECO_STAMP)
 	$(ECO1_RUN) ECO_STEP=edit RUN_LOG_NAME_STEM=6_eco1_edit
-	python3 eco/eco1/hold_nets.py $(ECO1_RESULTS)/6_eco1_edit.def $(ECO1_RESULTS)/6_eco1_nets.txt \
-	  $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(ECO1_RESULTS)/6_eco1_held.def
-	$(ECO1_RUN) ECO_STEP=route RUN_LOG_NAME_STEM=6_eco1_route
-	python3 eco/eco1/splice_def.py $(ECO1_RESULTS)/6_eco1_edit.def $(ECO1_RESULTS)/6_eco1_routed.def \
-	  $(ECO1_RESULTS)/6_eco1_nets.txt $(ECO1_RESULTS)/6_eco1_spliced.def
-	$(ECO1_RUN) ECO_STEP=fill RUN_LOG_NAME_STEM=6_eco1_fill
+	rm -f $(ECO1_RESULTS)/6_eco1_faults.txt
+	touch $(ECO1_RESULTS)/6_eco1_faults.txt
+	for attempt in 1 2 3; do \
+	  python3 eco/eco1/hold_nets.py $(ECO1_RESULTS)/6_eco1_edit.def $(ECO1_RESULTS)/6_eco1_nets.txt \
+	    $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(ECO1_RESULTS)/6_eco1_held.def \
+	    --faults $(ECO1_RESULTS)/6_eco1_faults.txt || exit 1; \
+	  $(ECO1_RUN) ECO_STEP=route RUN_LOG_NAME_STEM=6_eco1_route_$$attempt || exit 1; \
+	  $(ECO1_RUN) ECO_STEP=fill RUN_LOG_NAME_STEM=6_eco1_fill_$$attempt || exit 1; \
+	  test -s $(ECO1_RESULTS)/6_eco1_new_faults.txt || break; \
+	  cat $(ECO1_RESULTS)/6_eco1_new_faults.txt >> $(ECO1_RESULTS)/6_eco1_faults.txt; \
+	done
+	test ! -s $(ECO1_RESULTS)/6_eco1_new_faults.txt
 	$(ORFS) FLOW_VARIANT=eco1 do-6_report do-gds
+	python3 eco/eco1/check_wires.py $(BUILD)/results/asap7/aludra_dcs/$(ECO1_INPUT_VARIANT)/6_final.def \
+	  $(ECO1_RESULTS)/6_eco1_routed.def $(ECO1_RESULTS)/6_eco1_nets.txt $(ECO1_RESULTS)/6_final.def
 	touch $@
 
 # HAND-OFF VIEWS
@@ -252,19 +261,13 @@ check-scan: $(STAMPS)/final.done
 
 checks: check-clock check-vt check-gating check-cells check-scan
 
-# The ECO keeps the clock tree, placement and scan chains of release 1.0. Its clock arrivals are
-# judged on the routed block with sign-off's extraction of it, one corner a session.
+# The ECO keeps the clock tree, placement and scan chains of release 1.0, which sign-off's frozen
+# check holds, so check-clock judges that tree after CTS as for 1.0. The other checks read the
+# ECO's routed block.
 ECO1_ODB := $(BUILD)/results/asap7/aludra_dcs/eco1/6_final.odb
-ECO1_SIGNOFF_PARASITICS ?= build/signoff/aludra_dcs_eco1/parasitics
 .PHONY: checks-eco1 fourstate-eco1
 checks-eco1: eco1
-	for corner in slow fast typical; do \
-	  $(ORFS) FLOW_VARIANT=eco1 run RUN_SCRIPT=$(CURDIR)/scripts/check_clock_tree.tcl \
-	    RUN_LOG_NAME_STEM=check_clock_final_$$corner CORNERS=$$corner CLOCK_ODB=6_final.odb CLOCK_SDC=6_final.sdc \
-	    CLOCK_SPEF=$(abspath $(ECO1_SIGNOFF_PARASITICS))/$$(case $$corner in slow) echo SS;; fast) echo FF;; *) echo TT;; esac).spef \
-	    SIGNOFF_MODE=func TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' || exit 1; \
-	done
-	$(MAKE) check-vt check-gating check-cells check-scan CHECK_ODB=$(ECO1_ODB) SCAN=$(BUILD)/scan-eco1
+	$(MAKE) check-clock check-vt check-gating check-cells check-scan CHECK_ODB=$(ECO1_ODB) SCAN=$(BUILD)/scan-eco1
 
 fourstate-eco1: eco1-source
 	RTL_ROOT=$(abspath $(ECO1_SOURCE)) OUT=$(abspath build/fourstate-eco1) FRONT_END=slang tests/fourstate/run.sh

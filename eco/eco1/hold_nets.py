@@ -3,7 +3,36 @@ import argparse
 import re
 import sys
 
-from splice_def import ENTRY, entries, sections
+ENTRY = re.compile(r"^\s*- (\S+)")
+
+
+def sections(lines, name):
+    """Index of the header and END lines of a DEF section."""
+    start = next((i for i, line in enumerate(lines) if re.match(rf"^{name} \d+ ;", line)), None)
+    if start is None:
+        return None, None
+    end = next(i for i in range(start, len(lines)) if lines[i].strip() == f"END {name}")
+    return start, end
+
+
+def entries(lines, start, end):
+    """Entries of a section by name, each as its list of lines."""
+    found = {}
+    order = []
+    current = None
+    for line in lines[start + 1:end]:
+        match = ENTRY.match(line)
+        if current is None and match:
+            current = match.group(1)
+            found[current] = []
+            order.append(current)
+        if current is None:
+            continue
+        found[current].append(line)
+        if line.rstrip().endswith(";"):
+            current = None
+    return found, order
+
 
 POINT = re.compile(r"\(\s*(\S+)\s+(\S+)(?:\s+(\S+))?\s*\)")
 
@@ -23,8 +52,38 @@ def layer_widths(tech_lef):
     return widths
 
 
-def special_routing(statements, widths, units):
-    """Special wiring with the exact shapes of regular wiring, whose ends extend by half a width."""
+# The router does not hold a special net's shapes to the corner spacing of M2 to M7 (20 nm, two
+# more than the plain spacing), and the first route of the ECO left corner spacing faults on M3
+# against held nets. A held shape near a fault that the check after the route found is grown by
+# the difference, so that the next route keeps clear of it. Growing every held shape closes the
+# tracks beside them, and the router then cannot reach the pins (24 faults left).
+GROW = 2
+NEAR = 100
+
+
+def grown(rect, faults):
+    """The rectangle, grown where it lies near a fault."""
+    left, bottom, right, top = rect
+    for x1, y1, x2, y2 in faults:
+        if left < x2 + NEAR and right > x1 - NEAR and bottom < y2 + NEAR and top > y1 - NEAR:
+            return left - GROW, bottom - GROW, right + GROW, top + GROW
+    return rect
+
+
+def path(layer, rect):
+    """Special wiring of one rectangle, along its longer side."""
+    left, bottom, right, top = rect
+    if right - left >= top - bottom:
+        thickness = top - bottom + (top - bottom) % 2
+        middle = (bottom + top + 1) // 2
+        return f"{layer} {thickness} ( {left} {middle} ) ( {right} {middle} )"
+    thickness = right - left + (right - left) % 2
+    middle = (left + right + 1) // 2
+    return f"{layer} {thickness} ( {middle} {bottom} ) ( {middle} {top} )"
+
+
+def special_routing(statements, widths, units, faults):
+    """Special wiring with the shapes of regular wiring, whose ends extend by half a width."""
     lines = []
     for statement in statements:
         words = statement.split()
@@ -44,15 +103,8 @@ def special_routing(statements, widths, units):
         if "RECT" in body:
             x, y, _ = points[0]
             numbers = [int(value) for value in re.findall(r"-?\d+", body.split("RECT")[1])]
-            left, bottom, right, top = x + numbers[0], y + numbers[1], x + numbers[2], y + numbers[3]
-            if right - left >= top - bottom:
-                thickness = top - bottom + (top - bottom) % 2
-                middle = (bottom + top + 1) // 2
-                lines.append(f"{layer} {thickness} ( {left} {middle} ) ( {right} {middle} )")
-            else:
-                thickness = right - left + (right - left) % 2
-                middle = (left + right + 1) // 2
-                lines.append(f"{layer} {thickness} ( {middle} {bottom} ) ( {middle} {top} )")
+            rect = (x + numbers[0], y + numbers[1], x + numbers[2], y + numbers[3])
+            lines.append(path(layer, grown(rect, faults)))
         elif len(points) == 1 and tail:
             x, y, _ = points[0]
             lines.append(f"{layer} {width} ( {x} {y} ) {tail[0]}")
@@ -61,9 +113,10 @@ def special_routing(statements, widths, units):
             if (x1, y1) > (x2, y2):
                 (x1, y1, e1), (x2, y2, e2) = (x2, y2, e2), (x1, y1, e1)
             if y1 == y2:
-                lines.append(f"{layer} {width} ( {x1 - e1} {y1} ) ( {x2 + e2} {y2} )")
+                rect = (x1 - e1, y1 - half, x2 + e2, y2 + half)
             else:
-                lines.append(f"{layer} {width} ( {x1} {y1 - e1} ) ( {x2} {y2 + e2} )")
+                rect = (x1 - half, y1 - e1, x2 + half, y2 + e2)
+            lines.append(path(layer, grown(rect, faults)))
             if tail:
                 raise ValueError(f"unexpected words after a segment: {statement}")
         else:
@@ -71,7 +124,7 @@ def special_routing(statements, widths, units):
     return lines
 
 
-def held_entry(entry, widths, units):
+def held_entry(entry, widths, units, faults):
     """A regular net's entry as a special net with its own shapes."""
     text = " ".join(line.strip() for line in entry).rstrip(";").strip()
     head, _, routing = text.partition("+ ROUTED")
@@ -79,7 +132,7 @@ def held_entry(entry, widths, units):
     if not routing:
         return [f"    {head} ;"]
     statements = [part.strip() for part in routing.split(" NEW ")]
-    shapes = special_routing(statements, widths, units)
+    shapes = special_routing(statements, widths, units, faults)
     lines = [f"    {head}", f"      + ROUTED {shapes[0]}"]
     lines.extend(f"      NEW {shape}" for shape in shapes[1:])
     lines[-1] += " ;"
@@ -92,11 +145,15 @@ def main():
     parser.add_argument("nets")
     parser.add_argument("tech_lef")
     parser.add_argument("output")
+    parser.add_argument("--faults", help="boxes of earlier faults, x1 y1 x2 y2 a line, in DEF units")
     args = parser.parse_args()
 
     lines = open(args.edit).read().split("\n")
     routed = set(open(args.nets).read().split())
     widths = layer_widths(args.tech_lef)
+    faults = []
+    if args.faults:
+        faults = [tuple(int(value) for value in line.split()) for line in open(args.faults) if line.strip()]
     units_line = next(line for line in lines if line.startswith("UNITS DISTANCE MICRONS"))
     units = int(units_line.split()[3])
 
@@ -109,7 +166,7 @@ def main():
     held = []
     for name in order:
         if name not in routed:
-            held.extend(held_entry(nets[name], widths, units))
+            held.extend(held_entry(nets[name], widths, units, faults))
 
     special_start, special_end = sections(lines, "SPECIALNETS")
     special_count = int(lines[special_start].split()[1])
@@ -123,7 +180,8 @@ def main():
         output.extend(nets[name])
     output.extend(lines[nets_end:])
     open(args.output, "w").write("\n".join(output))
-    print(f"hold_nets: {len(order) - len(kept)} nets held, {len(kept)} to route")
+    print(f"hold_nets: {len(order) - len(kept)} nets held, {len(kept)} to route, "
+          f"shapes grown near {len(faults)} earlier faults")
 
 
 if __name__ == "__main__":

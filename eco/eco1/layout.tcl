@@ -328,19 +328,18 @@ if {$::env(ECO_STEP) eq "edit"} {
   exit
 }
 
-# LIBRARIES FOR THE DEF SESSIONS
+# ROUTE IN A SESSION FROM THE DEF
 # The router reworks the wires of every net in its boxes, and on the routed block of 1.0 it
 # stopped with DRT-1231 on a scan enable pin that the ECO does not touch. So the route reads a
 # DEF in which every other net is held as a special net with its own shapes
-# (eco/eco1/hold_nets.py), and only the ECO's nets are routed. Their wiring is then spliced into
-# the DEF of the edit (eco/eco1/splice_def.py).
-read_lef $::env(TECH_LEF)
-read_lef $::env(SC_LEF)
-foreach lef $::env(ADDITIONAL_LEFS) {
-  read_lef $lef
-}
-
+# (eco/eco1/hold_nets.py), and only the ECO's nets are routed. Their wiring is then encoded into
+# the edit's database (below), and eco/eco1/check_wires.py holds every other wire to 1.0's.
 if {$::env(ECO_STEP) eq "route"} {
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(SC_LEF)
+  foreach lef $::env(ADDITIONAL_LEFS) {
+    read_lef $lef
+  }
   read_def $::env(ECO_RESULTS_DIR)/6_eco1_held.def
 
   # ROUTE
@@ -350,16 +349,137 @@ if {$::env(ECO_STEP) eq "route"} {
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
   write_def $::env(ECO_RESULTS_DIR)/6_eco1_routed.def
 } else {
-  # FILL
-  # The spliced DEF holds every wire of 1.0 and the ECO's routed nets.
-  read_def $::env(ECO_RESULTS_DIR)/6_eco1_spliced.def
+  # WIRING AND FILL
+  # The routed nets' wiring is encoded into the edit's database, which keeps the order and every
+  # wire of 1.0.
+  set ::env(RESULTS_DIR) $::env(ECO_RESULTS_DIR)
+  load_design 6_eco1_edit.odb 6_eco1_edit.sdc
+  set block [ord::get_db_block]
+  set tech [$block getTech]
+  set file [open $::env(ECO_RESULTS_DIR)/6_eco1_nets.txt]
+  set routed [split [string trim [read $file]] \n]
+  close $file
+  set file [open $::env(ECO_RESULTS_DIR)/6_eco1_routed.def]
+  set text [read $file]
+  close $file
+  regexp {\nNETS \d+ ;\n(.*)\nEND NETS} $text -> nets_text
+
+  set encoded 0
+  foreach entry [regexp -all -inline -- {- \S+ [^;]*;} $nets_text] {
+    regexp {^- (\S+)} $entry -> name
+    if {$name ni $routed} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] ne "NULL"} {
+      utl::error FLW 950 "eco1: net $name is missing or already has wires"
+    }
+    if {![regexp {\+ ROUTED (.*);} $entry -> routing]} {
+      utl::error FLW 951 "eco1: net $name has no wiring in the routed DEF"
+    }
+    set wire [odb::dbWire_create $net]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $wire
+    foreach statement [split [regsub -all {\s+NEW\s+} [string trim $routing] \n] \n] {
+      set statement [string map {( " ( " ) " ) "} $statement]
+      set layer [$tech findLayer [lindex $statement 0]]
+      $encoder newPath $layer ROUTED
+      set x ""
+      set y ""
+      set words [lrange $statement 1 end]
+      for {set i 0} {$i < [llength $words]} {incr i} {
+        set word [lindex $words $i]
+        if {$word eq "("} {
+          set close [lsearch -start $i $words ")"]
+          set values [lrange $words [expr {$i + 1}] [expr {$close - 1}]]
+          lassign $values new_x new_y extension
+          if {$new_x ne "*"} {
+            set x $new_x
+          }
+          if {$new_y ne "*"} {
+            set y $new_y
+          }
+          if {$extension eq ""} {
+            $encoder addPoint $x $y
+          } else {
+            $encoder addPoint $x $y $extension
+          }
+          set i $close
+        } elseif {$word eq "RECT"} {
+          lassign [lrange $words [expr {$i + 2}] [expr {$i + 5}]] left bottom right top
+          $encoder addRect $left $bottom $right $top
+          set i [expr {$i + 6}]
+        } else {
+          set via [$tech findVia $word]
+          if {$via ne "NULL"} {
+            $encoder addTechVia $via
+          } else {
+            set via [$block findVia $word]
+            if {$via eq "NULL"} {
+              utl::error FLW 953 "eco1: via $word of $name not found"
+            }
+            $encoder addVia $via
+          }
+        }
+      }
+    }
+    $encoder end
+    incr encoded
+  }
+  if {$encoded != [llength $routed]} {
+    utl::error FLW 954 "eco1: $encoded of [llength $routed] nets found in the routed DEF"
+  }
+
   filler_placement -prefix ECO1_FILL_ $::env(FILL_CELLS)
-  add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
-  add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
   global_connect
   check_placement -verbose
+  utl::info FLW 955 "eco1: wiring of $encoded nets encoded"
+
+  # ROUTING CHECK
+  # The router's own check, over the routed nets' reach, against every shape of the block. A
+  # fault that involves a routed net goes to the faults file, near which the next route attempt
+  # grows the held shapes (Makefile).
+  set xs {}
+  set ys {}
+  foreach name $routed {
+    foreach iterm [[$block findNet $name] getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  set box [list [expr {[tcl::mathfunc::min {*}$xs] - 2000}] [expr {[tcl::mathfunc::min {*}$ys] - 2000}] \
+    [expr {[tcl::mathfunc::max {*}$xs] + 2000}] [expr {[tcl::mathfunc::max {*}$ys] + 2000}]]
+  set report $::env(REPORTS_DIR)/eco1_check_drc.rpt
+  drt::check_drc -box $box -output_file $report
+  set plain [lmap name $routed {string map {\\ {}} $name}]
+  set file [open $report]
+  set faults {}
+  set sources {}
+  foreach line [split [read $file] \n] {
+    if {[regexp {srcs: (.*)} $line -> sources]} {
+      continue
+    }
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x1 y1 x2 y2 layer]} {
+      set mine 0
+      foreach source $sources {
+        if {[string map {\\ {}} [regsub {^net:} $source {}]] in $plain} {
+          set mine 1
+        }
+      }
+      if {$mine} {
+        lappend faults [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * 1000)}}]
+        utl::warn FLW 956 "eco1: $layer fault at $x1 $y1 between $sources"
+      }
+    }
+  }
+  close $file
+  set file [open $::env(ECO_RESULTS_DIR)/6_eco1_new_faults.txt w]
+  foreach fault $faults {
+    puts $file $fault
+  }
+  close $file
+  utl::info FLW 957 "eco1: [llength $faults] routing faults on the routed nets"
 
   # The variant starts from fill, so that the flow's own final report and GDS steps finish it.
   write_db $::env(ECO_RESULTS_DIR)/6_1_fill.odb
-  file copy -force $::env(ECO_RESULTS_DIR)/6_eco1_edit.sdc $::env(ECO_RESULTS_DIR)/6_1_fill.sdc
+  write_sdc -no_timestamp $::env(ECO_RESULTS_DIR)/6_1_fill.sdc
 }
