@@ -260,10 +260,12 @@ Shift runs as follows:
   of them.
 - Each chain needs 753 clocks to load or unload. ``scan_en`` then goes low for the capture clocks
   and high again for the next shift.
-- ``scan_en`` is held constant by both hand-off modes, so its own paths are timed in neither. The
-  flow times them with ten functional periods for setup and hold at the same edge, so ``scan_en``
-  must change at least 10 ns before the edge that first sees it, and never sooner after an edge
-  than the hold figure of the table above.
+- ``scan_en`` is held low by the functional mode and left free by the shift mode, so the shift SDC
+  times its change from shift to capture at 10 ns with the 4,000 ps budget. On the rebuilt 1.0
+  block its worst setup slack is +4.78 ns at SS, to the scan enables of ``u_offset_ingress``, behind
+  a buffer tree of about 1.07 ns, and its worst hold slack is +0.05 ns at FF (signoff-timing-base
+  and a session on its netlist and parasitics). ``scan_en`` must therefore settle at least 4 ns
+  before the edge that first sees it.
 
 During shift the tester holds ``scan_en`` high. ``rst_n`` and the stream inputs do not reach the
 chains and may stay at any value. The shift simulation held ``rst_n`` high and every stream input
@@ -271,6 +273,21 @@ low. The stream outputs come from chain registers and toggle while the chains sh
 neighbours must ignore them in test. The SRAMs are in no chain, and their enables come from chain
 registers through the arbiter, so they can read and write at random while the chains shift and keep
 no contents through a shift.
+
+Release 1.1
+-----------
+
+Release 1.1 is an ECO on release 1.0's routed database (runs/2026-12-24-eco1.rst). It turns a group
+correlation of -128 into -127 and changes nothing else at the ports. For integration:
+
+- Pins, orientations and the LEF do not change. views/eco1/aludra_dcs.lef is byte for byte
+  views/aludra_dcs.lef.
+- The Liberty files are rebuilt (views/eco1). Their figures differ from 1.0's by the six new cells'
+  area (1.1 um2) and by 5 aF and 0.006 ps at the clock pin. The hand-off SDCs differ only in the mean
+  clock arrival's last digit (267.6 against 267.7 ps at SS).
+- The netlist is new (six cells and six nets), and so are the GDS and SPEF, which make builds.
+- The clock tree, placement, scan chains and every wire of 1.0 outside the 22 rerouted nets are
+  unchanged, so the clock figures and scan chains above hold for both releases.
 
 Reset, streams and frames
 -------------------------

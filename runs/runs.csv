@@ -62,3 +62,13 @@ eco-c4-17b,ECO,6.5,0,4.2,,0,9067,54400,ECO with the violation gate on signoff-3'
 views-c4-17b,hand-off views,,,,,,,,views from eco-c4-17b; equal to views-c4-17 except the generator line; committed under views/
 eco-c4-17c,ECO,6.5,0,4.2,,0,9067,54400,repair step of the changed script on final-c4-17 (variant c5_eco3): FLW-0930 nothing to fix on sign-off's parasitics
 release-1,make signoff (clean checkout),6.5,0,3.3,0,0,9067,54400,commit 178e5e3; SIGNOFF PASS (28 pass; lock n/a in the clone); netlist and DEF equal to final-c4-17; ECO found nothing to fix; own checks pass; 4 h 06 min with three flow builds (/dev/null a regular file on the host)
+rebuild-1,GDS,6.5,0,3.3,0,0,9067,54400,make final from an empty build folder at 8 threads (commit 96f1c5a flow inputs) in 62 min; ECO round FLW-0930 nothing to fix (setup 6.5 ps hold 4.2 ps on sign-off's extraction); views LEF Liberty and func SDC byte for byte views/
+signoff-timing-base,sign-off (timing),6.5,0,3.3,,,,,--only timing on rebuild-1 with scan_en free in shift: 8 of 8 pass; shift setup +4.78 ns SS; every func figure equals release-1's
+eco1-a1,ECO route,,,,,,,,whole-block detailed_route on the edited 1.0 database: DRT-1231 on u_lane_a.g_slot[0].slot_data[155]/SE (scan enable; untouched) after 6 min at 29 GB
+signoff-eco1,sign-off,-4.3,-10.7,,,,,,ECO attempt 2 with LVT cells (DEF round trip): setup -4.3 ps through bits 4 to 6; 4 nets without parasitics (cell and net of one name); stopped
+signoff-eco1b,sign-off,6.5,0,2.9,,10,,54406,ECO attempt 2 with SLVT cells: 27 pass; routing fails on 10 M3 corner spacing faults against held nets; stopped before the end
+signoff-eco1-function,sign-off (function),,,,,,,,patched copy: lock design bench coverage mutants pass
+eco1-a3,ECO,,,,,0,,54406,make eco1: 6 cells added (SLVT) 8 fill cells removed; route attempt 1 12 faults (drt::check_drc) attempt 2 none; CHECK WIRES PASS (56022 nets of 1.0 unchanged 22 as routed); 12 min
+signoff-eco1d,sign-off,6.5,0,2.9,0,0,9068,54406,signoff/aludra_dcs_eco1.toml on eco1-a3: 29 pass; rebuilt (views/eco1 not yet committed) and record (no row yet) fail; frozen cells_added 6 removed 0 moved 0 nets_rerouted 22
+checks-eco1,own checks,,,,,,,54406,check-clock (1.0 tree after CTS) vt 9.7% gating 11835 of 12046 cells 54406 scan 16 chains all pass; fourstate-eco1 pass
+views-eco1,hand-off views,,,,,,,,make views VIEWS_VARIANT=eco1: LEF equal to 1.0's; Liberty +1.1 um2 area and +5 aF clock pin; SDC mean arrival 267.6 ps; committed under views/eco1

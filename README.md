@@ -9,16 +9,14 @@ built with OpenROAD-flow-scripts.
 
 ![Routed and filled Aludra-DCS (final-c4-17, whose netlist and DEF release-1 rebuilt byte for byte): eight banks along the north edge around the central island, left queue south-west, offset queue north-east](doc/layout.png)
 
-**Status: signed off.** One `make signoff` run from a clean checkout (release-1, commit 178e5e3,
-runs/2026-12-23-release.rst) gives SIGNOFF PASS for the block that it builds, recorded in
-runs/signoff.csv. `signoff/pending` is empty and the die lies inside the frozen outline. The clock tree
-is built by construction (doc/plan.rst, runs/2026-12-23-clock-tree.rst): every clock gate drives at
-most 12 registers directly, and the tree builder buffers the root alone. The ECO round found nothing
-to fix on sign-off's extraction and passed the routed block on unchanged. The released database is
-therefore the routed block itself, byte for byte final-c4-17 in netlist and DEF, which signoff-3 also
-passed and `signoff run --release` passed (signoff-3r). In release-1 the sub-makes of `make signoff`
-built the flow three times, because `/dev/null` is a regular file on this host and the stage stamps
-hashed it. Commit 0e8ff08 fixes that (the record gives the details).
+**Status.** Two releases share this repository. Release 1.0 is signed off: one `make signoff` from a
+clean checkout of commit 178e5e3 (release-1, runs/2026-12-23-release.rst) gave SIGNOFF PASS, and
+`signoff run --release` passed on the same netlist and DEF (signoff-3r). Release 1.1 clamps the group
+correlations to -127 to 127 by an ECO on 1.0's routed database (runs/2026-12-24-eco1.rst). Its own
+sign-off configuration, signoff/aludra_dcs_eco1.toml, passed 29 checks in signoff-eco1d, whose two
+failures (rebuilt and record) wanted only the views and the record that are now committed. The run of
+`make signoff` from a clean checkout that judges both databases is release-2 (Releases, below).
+`signoff/pending` is empty, and both dies lie inside the frozen outline.
 
 **RTL freeze.** The RTL is frozen from the commit "Lane: corner select in a stage of its own (L0)
 ahead of the horizontal interpolation" of 23 December 2026. The die of 437.724 x 109.350 um (47,865
@@ -26,42 +24,67 @@ um2) and the core of 435.564 x 107.190 um (46,688 um2) are fixed as numbers in f
 
 ## Targets and results
 
-All figures are from the sign-off step of release-1 (`make signoff` from a clean checkout of commit
-178e5e3) unless the run column says otherwise.
+Release 1.0's figures are from the sign-off step of release-1 (`make signoff` from a clean checkout of
+commit 178e5e3) and release 1.1's from signoff-eco1d, unless the run column says otherwise. Both
+signed the shift mode off with `scan_en` free (1.0 in signoff-timing-base), which adds no miss.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Clock, setup | 1.0 GHz at SS, 0.63 V, 100 C, 30 ps uncertainty | WNS +6.5 ps (func SS) | release-1 |
-| Hold | met at SS, TT and FF, 8 ps uncertainty | +19.4 ps SS, +11.9 ps TT, +3.3 ps FF | release-1 |
-| Port-register clock skew | within 50 ps of the mean | 37.9 ps | release-1 |
-| Clock-pin slew | at most 60 ps at TT | 41.9 ps | release-1 |
-| Data-pin slew | at most 320 ps | no pin over | release-1 |
-| Placed cells | about 50,000 | 54,400 routed, 50,919 synthesized | release-1 |
-| Channels per cycle | 4 to 16, nearest 50,000 cells | 4 | synth-c4 |
-| Sustained throughput, scaled to 8 channels | at least 0.4 points a cycle | 0.50 (0.25 at 4 channels) | release-1 bench |
-| Outline | 4:1, 46% starting utilization, frozen die | 437.724 x 109.350 um, 47,865 um2 | release-1 |
-| SLVT share | at most 32% of cells | 9.7% | check-vt in release-1 |
-| Static IR drop | 2% per rail | 1.51% | release-1 |
-| Power on the workload | (estimate) | 76.0 mW, 58.0 mW of it SRAM estimates | release-1 |
-| DRC, LVS | kit deck clean, every pin traced | 0 beyond the stock block, pass, 0 router markers | release-1 |
+| Target | Specification | 1.0 | 1.1 | Run |
+|---|---|---|---|---|
+| Clock, setup | 1.0 GHz at SS, 0.63 V, 100 C, 30 ps uncertainty | WNS +6.5 ps (func SS) | +6.5 ps | release-1, signoff-eco1d |
+| Hold | met at SS, TT and FF, 8 ps uncertainty | +19.4 ps SS, +11.9 ps TT, +3.3 ps FF | +19.4, +11.9, +2.9 ps | release-1, signoff-eco1d |
+| `scan_en`, shift mode | 10 ns, 4,000 ps budget | setup +4.78 ns SS, hold +0.05 ns FF | +4.78 ns SS | signoff-timing-base, signoff-eco1d |
+| Port-register clock skew | within 50 ps of the mean | 37.9 ps | 37.8 ps | release-1, signoff-eco1d |
+| Clock-pin slew | at most 60 ps at TT | 41.9 ps | 41.9 ps | release-1, signoff-eco1d |
+| Data-pin slew | at most 320 ps | no pin over | no pin over | release-1, signoff-eco1d |
+| Placed cells | about 50,000 | 54,400 routed, 50,919 synthesized | 54,406 routed | release-1, signoff-eco1d |
+| Channels per cycle | 4 to 16, nearest 50,000 cells | 4 | 4 | synth-c4 |
+| Sustained throughput, scaled to 8 channels | at least 0.4 points a cycle | 0.50 (0.25 at 4 channels) | 0.50 | release-1 bench, signoff-eco1d bench |
+| Outline | 4:1, 46% starting utilization, frozen die | 437.724 x 109.350 um, 47,865 um2 | same | release-1, signoff-eco1d |
+| SLVT share | at most 32% of cells | 9.7% | 9.7% | check-vt in release-1, checks-eco1 |
+| Static IR drop | 2% per rail | 1.51% | 1.51% | release-1, signoff-eco1d |
+| Power on the workload | (estimate) | 76.0 mW, 58.0 mW of it SRAM estimates | 76.0 mW | release-1, signoff-eco1d |
+| DRC, LVS | kit deck clean, every pin traced | 0 beyond the stock block, pass, 0 router markers | pass | release-1, signoff-eco1d |
+| ECO size (1.1 only) | goals set from the cone | | 6 cells added, 0 removed or moved, 22 nets rerouted | signoff-eco1d |
+| Result range | 1.0: -128 to 127; 1.1: -127 to 127 | bench | bench, 12,939 results moved | release-1, signoff-eco1d |
 
 SRAM timing and power rest on typical-only views and the specification's estimates. Each run is
 described in `runs/`, with the table of all runs in `runs/runs.csv`.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the commit tagged `v1.0`. Its figures come from release-1, one `make signoff` from a
-clean checkout of commit 178e5e3 (runs/2026-12-23-release.rst). The commits after that one change the
+Tags do not travel with the repository, so each release is named by its commit.
+
+**Release 1.0** is commit 96f1c5a. Its figures come from release-1, one `make signoff` from a clean
+checkout of commit 178e5e3 (runs/2026-12-23-release.rst). The commits between the two change the
 stamp hashing of the Makefile (0e8ff08), the numbers of the ECO round's messages, and the docs and
-records. The views in `views/` were built by `make views` from the routed block (views-c4-17b), and
-release-1's rebuilt check held them equal to the views that it built:
-`aludra_dcs.lef`, `aludra_dcs_ss.lib`, `aludra_dcs_ff.lib`, and one self-contained SDC for each mode,
-`aludra_dcs.func.sdc` and `aludra_dcs.shift.sdc`. GDS, netlist and SPEF are built, not committed.
-doc/integration.rst gives the clock insertion, pins, orientations, scan chains and budgets.
+records. Its database is the routed block of the flow, passed on unchanged by the ECO round (variant
+`eco`). Its views are in `views/`: `aludra_dcs.lef`, `aludra_dcs_ss.lib`, `aludra_dcs_ff.lib`, and
+one self-contained SDC for each mode, `aludra_dcs.func.sdc` and `aludra_dcs.shift.sdc`. Since 1.1 the
+shift SDC leaves `scan_en` free (constraints/aludra_dcs_shift.sdc), so that its change from shift to
+capture is timed. `make final` from an empty build folder (rebuild-1) rebuilt 1.0, and `make
+views` from it gave the committed LEF, Liberty files and functional SDC byte for byte.
+
+**Release 1.1** is the ECO in eco/eco1 on 1.0's database (runs/2026-12-24-eco1.rst): group
+correlations leave in -127 to 127, and nothing else changes at the ports. The RTL, bench, model,
+cases, constraints and flow scripts of 1.0 are not edited. `make eco1-function` applies the patches
+to a copy under `build/eco1/source` and tests it, `make eco1-synth` synthesizes the patched RTL for
+the equivalence proof, and `make eco1` adds six cells to 1.0's routed database and routes only the 22
+nets that they touch, with every other wire of 1.0 held (eco/eco1/layout.tcl). Its sign-off
+configuration is signoff/aludra_dcs_eco1.toml, with a `[frozen]` table and the ECO's goals, and its
+views are in `views/eco1`. The LEF is 1.0's, the Liberty files are rebuilt, and the netlist is new
+(doc/integration.rst).
+
+`make signoff` builds and signs off both databases, and runs the own checks on both. Its measured
+times on this machine (15 cores, 47 GB, `NUM_CORES=8`): release-1 took 4 h 06 min for 1.0 alone,
+with the flow built three times by the stamp fault of 0e8ff08. In this session the flow took 62
+minutes from an empty build folder, sign-off's extraction 2, the 1.0 ECO round 6, the 1.1 ECO 12, the
+views 10 each, and a whole sign-off run of the ECO 26 at `-j 8`. release-2 is the run of both.
+
 Listed weaknesses: the mutant survivors (runs and doc/plan.rst give their reasons), the four-state
 simulation runs on the Verilog that Yosys elaborates because Icarus 13 cannot read the RTL, SRAM
 figures are estimates, and two of the plan's own clock targets are missed inside the specification's
-limits (register spread 82.6 ps against 70, port registers 37.9 ps against 30; doc/plan.rst).
+limits (register spread 82.6 ps against 70, port registers 37.9 ps against 30; doc/plan.rst). The
+ECO's route holds the clock root nets to the LEF's spacing, not to their non-default rule.
 
 ## Layout of the repository
 
@@ -95,6 +118,8 @@ patched copy (`make test-eco1`: lock, design, bench), the flow through placement
 `signoff --early` on the placed database and the floorplan check. Other targets: `make cases`
 regenerates `tests/cases` from the model, `make synth`, `floorplan`, `place`, `cts`, `route` and
 `final` run the flow stage by stage, `make eco` runs the ECO round on the routed database,
+`make eco1-function`, `eco1-synth`, `eco1`, `checks-eco1` and `fourstate-eco1` build and check release
+1.1 (Releases, below),
 `make views` writes the hand-off views (GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC) into
 `build/views-VARIANT/`, `make check-floorplan` checks the placed design, and `make pictures` scales the flow's
 own routed and congestion pictures into `doc/`. Global routing repairs slew, setup and hold on its own
@@ -127,6 +152,8 @@ was seen to fail once on a bad input, as the run records say.
 | Placed cells against the planned 50,000 | `make check-cells` | a copy with 100,001 extra buffers |
 | Scan shift through all 16 chains on the netlist | `make check-scan` | a copy with one scan input tied low |
 | Model self-test | `make -C model check` | a wrong expected value |
+| Release 1.1 cases: only -128 results move, and to -127 | `make eco1-function` (eco/eco1/compare_cases.py) | a copy with one other byte changed |
+| Release 1.1 layout: every net of 1.0 but the 22 rerouted keeps its DEF entry | `make eco1` (eco/eco1/check_wires.py) | a copy with one coordinate moved by 1 nm |
 
 Icarus 13 cannot read some constructs of the RTL directly, so `make fourstate` simulates the Verilog
 that the slang front end of Yosys elaborates from it. The block is one flat level, so sign-off timing
