@@ -379,18 +379,21 @@ and no separate flat timing script is needed.
 Timing exceptions
 ~~~~~~~~~~~~~~~~~
 
-Sign-off times two modes from one SDC, constraints/aludra_dcs.sdc, selected by ``SIGNOFF_MODE``:
+Sign-off times two modes from constraints/aludra_dcs.sdc, selected by ``SIGNOFF_MODE``:
 
 - ``func`` at 1,000 ps holds ``scan_en`` at 0 by case analysis, so only the functional paths into the
   scan flops are timed.
-- ``shift`` at 10,000 ps holds ``scan_en`` at 1, so only the chains and the opened clock gates are
-  timed, with 4,000 ps budgets on every port.
+- ``shift`` at 10,000 ps reads constraints/aludra_dcs_shift.sdc after it, which frees ``scan_en``
+  again, so that the chains, the opened clock gates, the capture paths and the change of ``scan_en``
+  itself are timed, with 4,000 ps budgets on every port. ``scan_en`` reaches all 12,046 scan flops and
+  1,421 clock gates through a buffer tree of about 1.07 ns at SS, and its setup slack is +4.78 ns at
+  SS (signoff-timing-base). Release 1.0 held it at 1 here, so no sign-off mode timed it.
 
 The flow itself times a third set (``SIGNOFF_MODE`` unset): the functional clock with ``scan_en`` free,
 so that hold repair covers the shift paths as well. There ``scan_en`` gets a multicycle path of ten
 periods for setup and keeps its hold check at the same edge. This holds because ``scan_en`` is a static
-test-mode input that changes only between shift and capture at the 100 MHz shift clock, and both
-sign-off modes time it with the value it has there. The exception never reaches sign-off.
+test-mode input that changes only between shift and capture at the 100 MHz shift clock, and the shift
+mode of sign-off times that change at its own 10 ns period. The exception never reaches sign-off.
 
 Verification
 ------------
