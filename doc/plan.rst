@@ -385,7 +385,7 @@ Sign-off times two modes from constraints/aludra_dcs.sdc, selected by ``SIGNOFF_
   scan flops are timed.
 - ``shift`` at 10,000 ps reads constraints/aludra_dcs_shift.sdc after it, which frees ``scan_en``
   again, so that the chains, the opened clock gates, the capture paths and the change of ``scan_en``
-  itself are timed, with 4,000 ps budgets on every port. ``scan_en`` reaches all 12,046 scan flops and
+  itself are timed, with 4,000 ps budgets on every port. ``scan_en`` reaches every scan flop and the
   1,421 clock gates through a buffer tree of about 1.07 ns at SS, and its setup slack is +4.78 ns at
   SS (signoff-timing-base). Release 1.0 held it at 1 here, so no sign-off mode timed it.
 
