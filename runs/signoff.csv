@@ -17,3 +17,21 @@ aludra_dcs,setup_slack_ns,0.00648
 aludra_dcs,synth_cells,50919
 aludra_dcs,timed_endpoints,54078
 aludra_dcs,wire_length_um,567775
+aludra_dcs_eco1,bench_channels_per_cycle,4
+aludra_dcs_eco1,bench_cycles,83504
+aludra_dcs_eco1,bench_first_result_latency,36
+aludra_dcs_eco1,bench_points_per_cycle,0.25
+aludra_dcs_eco1,bench_rf_lead_pixels,448
+aludra_dcs_eco1,cell_area_um2,9068.28
+aludra_dcs_eco1,core_area_um2,46688.1
+aludra_dcs_eco1,die_area_um2,47865.1
+aludra_dcs_eco1,excepted_endpoints,0
+aludra_dcs_eco1,exceptions,2
+aludra_dcs_eco1,hold_slack_ns,0.002871
+aludra_dcs_eco1,period_ns,1
+aludra_dcs_eco1,points_per_cycle_at_8_channels,0.5
+aludra_dcs_eco1,power_mw,76.0475
+aludra_dcs_eco1,setup_slack_ns,0.006484
+aludra_dcs_eco1,synth_cells,50019
+aludra_dcs_eco1,timed_endpoints,67545
+aludra_dcs_eco1,wire_length_um,567903
