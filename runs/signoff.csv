@@ -15,7 +15,7 @@ aludra_dcs,points_per_cycle_at_8_channels,0.5
 aludra_dcs,power_mw,76.0421
 aludra_dcs,setup_slack_ns,0.00648
 aludra_dcs,synth_cells,50919
-aludra_dcs,timed_endpoints,54078
+aludra_dcs,timed_endpoints,67545
 aludra_dcs,wire_length_um,567775
 aludra_dcs_eco1,bench_channels_per_cycle,4
 aludra_dcs_eco1,bench_cycles,83504
