@@ -72,3 +72,7 @@ eco1-a3,ECO,,,,,0,,54406,make eco1: 6 cells added (SLVT) 8 fill cells removed; r
 signoff-eco1d,sign-off,6.5,0,2.9,0,0,9068,54406,signoff/aludra_dcs_eco1.toml on eco1-a3: 29 pass; rebuilt (views/eco1 not yet committed) and record (no row yet) fail; frozen cells_added 6 removed 0 moved 0 nets_rerouted 22
 checks-eco1,own checks,,,,,,,54406,check-clock (1.0 tree after CTS) vt 9.7% gating 11835 of 12046 cells 54406 scan 16 chains all pass; fourstate-eco1 pass
 views-eco1,hand-off views,,,,,,,,make views VIEWS_VARIANT=eco1: LEF equal to 1.0's; Liberty +1.1 um2 area and +5 aF clock pin; SDC mean arrival 267.6 ps; committed under views/eco1
+signoff-eco1e,sign-off,6.5,0,2.9,0,0,9068,54406,signoff/aludra_dcs_eco1.toml on eco1-a3 with --record: SIGNOFF PASS (30 pass; lock included)
+signoff-eco1r,sign-off --release,6.5,0,2.9,0,0,9068,54406,signoff/aludra_dcs_eco1.toml --release on eco1-a3: SIGNOFF PASS (31 pass)
+signoff-baserec,sign-off,6.5,0,3.3,0,0,9067,54400,signoff/aludra_dcs.toml with --record on rebuild-1 (variant eco) and scan_en free in shift: SIGNOFF PASS (29 pass); timed endpoints 67545
+release-2,make signoff (clean checkout),6.5,0,3.3,0,0,9067,54400,commit 4e98e8f then ea6a64c (views/eco1 pulled at 04:21); 1.0 SIGNOFF PASS (29 pass) and 1.1 SIGNOFF PASS (30 pass); own checks pass on both; netlist and DEF of 1.0 equal rebuild-1's; 2 h 35 min at NUM_CORES=8

@@ -9,13 +9,15 @@ built with OpenROAD-flow-scripts.
 
 ![Routed and filled Aludra-DCS (final-c4-17, whose netlist and DEF release-1 rebuilt byte for byte): eight banks along the north edge around the central island, left queue south-west, offset queue north-east](doc/layout.png)
 
-**Status.** Two releases share this repository. Release 1.0 is signed off: one `make signoff` from a
-clean checkout of commit 178e5e3 (release-1, runs/2026-12-23-release.rst) gave SIGNOFF PASS, and
-`signoff run --release` passed on the same netlist and DEF (signoff-3r). Release 1.1 clamps the group
-correlations to -127 to 127 by an ECO on 1.0's routed database (runs/2026-12-24-eco1.rst). Its own
-sign-off configuration, signoff/aludra_dcs_eco1.toml, passed 29 checks in signoff-eco1d, whose two
-failures (rebuilt and record) wanted only the views and the record that are now committed. The run of
-`make signoff` from a clean checkout that judges both databases is release-2 (Releases, below).
+**Status: both releases signed off.** One `make signoff` from a clean checkout (release-2, commit
+ea6a64c, runs/2026-12-24-release.rst, cloned at 4e98e8f and pulled to ea6a64c, which adds only the
+ECO's views, before any step read them) gave SIGNOFF PASS for release 1.0 (`signoff/aludra_dcs.toml`,
+29 checks) and for release 1.1 (`signoff/aludra_dcs_eco1.toml`, 30 checks), and the project's own
+checks passed on both databases. Release 1.1 clamps the group correlations to -127 to 127 by an ECO
+on 1.0's routed database (runs/2026-12-24-eco1.rst), with 6 cells added, none moved or removed, and
+22 nets rerouted. `signoff run --release` passed for 1.1 on this session's build (signoff-eco1r), whose 1.0 netlist
+and DEF hash as release-2's. For 1.0 it was last passed by signoff-3r, before the shift mode freed
+`scan_en`, and its run on the new configuration (signoff-baserel) is in runs/2026-12-24-release.rst.
 `signoff/pending` is empty, and both dies lie inside the frozen outline.
 
 **RTL freeze.** The RTL is frozen from the commit "Lane: corner select in a stage of its own (L0)
@@ -25,8 +27,9 @@ um2) and the core of 435.564 x 107.190 um (46,688 um2) are fixed as numbers in f
 ## Targets and results
 
 Release 1.0's figures are from the sign-off step of release-1 (`make signoff` from a clean checkout of
-commit 178e5e3) and release 1.1's from signoff-eco1d, unless the run column says otherwise. Both
-signed the shift mode off with `scan_en` free (1.0 in signoff-timing-base), which adds no miss.
+commit 178e5e3) and release 1.1's from signoff-eco1d, unless the run column says otherwise.
+release-2 gave the same figures for both. Both are now signed off with `scan_en` free in the shift
+mode (1.0 in signoff-timing-base and release-2), which adds no miss.
 
 | Target | Specification | 1.0 | 1.1 | Run |
 |---|---|---|---|---|
@@ -64,21 +67,23 @@ shift SDC leaves `scan_en` free (constraints/aludra_dcs_shift.sdc), so that its 
 capture is timed. `make final` from an empty build folder (rebuild-1) rebuilt 1.0, and `make
 views` from it gave the committed LEF, Liberty files and functional SDC byte for byte.
 
-**Release 1.1** is the ECO in eco/eco1 on 1.0's database (runs/2026-12-24-eco1.rst): group
-correlations leave in -127 to 127, and nothing else changes at the ports. The RTL, bench, model,
-cases, constraints and flow scripts of 1.0 are not edited. `make eco1-function` applies the patches
-to a copy under `build/eco1/source` and tests it, `make eco1-synth` synthesizes the patched RTL for
-the equivalence proof, and `make eco1` adds six cells to 1.0's routed database and routes only the 22
-nets that they touch, with every other wire of 1.0 held (eco/eco1/layout.tcl). Its sign-off
-configuration is signoff/aludra_dcs_eco1.toml, with a `[frozen]` table and the ECO's goals, and its
-views are in `views/eco1`. The LEF is 1.0's, the Liberty files are rebuilt, and the netlist is new
+**Release 1.1** is commit ea6a64c, and its figures come from release-2, one `make signoff` from a
+clean checkout (runs/2026-12-24-release.rst). The later commits change only docs and records. It is
+the ECO in eco/eco1 on 1.0's database (runs/2026-12-24-eco1.rst): group correlations leave in -127
+to 127, and nothing else changes at the ports. The RTL, bench, model, cases, constraints and flow
+scripts of 1.0 are not edited. `make eco1-function` applies the patches to a copy under
+`build/eco1/source` and tests it, `make eco1-synth` synthesizes the patched RTL for the equivalence
+proof, and `make eco1` adds six cells to 1.0's routed database and routes only the 22 nets that they
+touch, with every other wire of 1.0 held (eco/eco1/layout.tcl). Its sign-off configuration is
+signoff/aludra_dcs_eco1.toml, with a `[frozen]` table and the ECO's goals, and its views are in
+`views/eco1`. The LEF is 1.0's, the Liberty files are rebuilt, and the netlist is new
 (doc/integration.rst).
 
 `make signoff` builds and signs off both databases, and runs the own checks on both. Its measured
-times on this machine (15 cores, 47 GB, `NUM_CORES=8`): release-1 took 4 h 06 min for 1.0 alone,
-with the flow built three times by the stamp fault of 0e8ff08. In this session the flow took 62
-minutes from an empty build folder, sign-off's extraction 2, the 1.0 ECO round 6, the 1.1 ECO 12, the
-views 10 each, and a whole sign-off run of the ECO 26 at `-j 8`. release-2 is the run of both.
+times on this machine (15 cores, 47 GB, `NUM_CORES=8`): release-2 took 2 h 35 min for both releases,
+67 minutes of it in the flow and 52 in detailed route, with other runs of this project beside it.
+release-1 took 4 h 06 min for 1.0 alone, with the flow built three times by the stamp fault of
+0e8ff08.
 
 Listed weaknesses: the mutant survivors (runs and doc/plan.rst give their reasons), the four-state
 simulation runs on the Verilog that Yosys elaborates because Icarus 13 cannot read the RTL, SRAM
