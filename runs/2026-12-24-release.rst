@@ -62,9 +62,12 @@ Records and release checks
 
 The clone's runs/signoff.csv, which both ``--record`` runs wrote, equals the committed one, which
 signoff-baserec and signoff-eco1e wrote on this session's own build. ``signoff run --release`` passed
-on that build for 1.1 (signoff-eco1r, 31 passed). For 1.0 it ran as signoff-baserel at -j 6; at
-07:10 every check it had finished had passed (25 of them), and routing, DRC, RTL, gate simulation and
-mutants were still running.
+on that build for both::
+
+    SIGNOFF PASS aludra_dcs: 30 passed; not applicable: frozen, antenna, levels, faults         (signoff-baserel)
+    SIGNOFF PASS aludra_dcs_eco1: 31 passed; not applicable: antenna, levels, faults           (signoff-eco1r)
+
+CI (.ci/run on a clean clone of d448fae with an empty HOME, 6 threads) passed in 11 min 50 s.
 
 Not run or not checked
 ----------------------

@@ -76,3 +76,4 @@ signoff-eco1e,sign-off,6.5,0,2.9,0,0,9068,54406,signoff/aludra_dcs_eco1.toml on 
 signoff-eco1r,sign-off --release,6.5,0,2.9,0,0,9068,54406,signoff/aludra_dcs_eco1.toml --release on eco1-a3: SIGNOFF PASS (31 pass)
 signoff-baserec,sign-off,6.5,0,3.3,0,0,9067,54400,signoff/aludra_dcs.toml with --record on rebuild-1 (variant eco) and scan_en free in shift: SIGNOFF PASS (29 pass); timed endpoints 67545
 release-2,make signoff (clean checkout),6.5,0,3.3,0,0,9067,54400,commit 4e98e8f then ea6a64c (views/eco1 pulled at 04:21); 1.0 SIGNOFF PASS (29 pass) and 1.1 SIGNOFF PASS (30 pass); own checks pass on both; netlist and DEF of 1.0 equal rebuild-1's; 2 h 35 min at NUM_CORES=8
+signoff-baserel,sign-off --release,6.5,0,3.3,0,0,9067,54400,signoff/aludra_dcs.toml --release on rebuild-1 (variant eco) with scan_en free in shift: SIGNOFF PASS (30 pass)

@@ -15,9 +15,8 @@ ECO's views, before any step read them) gave SIGNOFF PASS for release 1.0 (`sign
 29 checks) and for release 1.1 (`signoff/aludra_dcs_eco1.toml`, 30 checks), and the project's own
 checks passed on both databases. Release 1.1 clamps the group correlations to -127 to 127 by an ECO
 on 1.0's routed database (runs/2026-12-24-eco1.rst), with 6 cells added, none moved or removed, and
-22 nets rerouted. `signoff run --release` passed for 1.1 on this session's build (signoff-eco1r), whose 1.0 netlist
-and DEF hash as release-2's. For 1.0 it was last passed by signoff-3r, before the shift mode freed
-`scan_en`, and its run on the new configuration (signoff-baserel) is in runs/2026-12-24-release.rst.
+22 nets rerouted. `signoff run --release` passed for both on this session's build (signoff-baserel for 1.0 with 30
+checks, signoff-eco1r for 1.1 with 31), whose 1.0 netlist and DEF hash as release-2's.
 `signoff/pending` is empty, and both dies lie inside the frozen outline.
 
 **RTL freeze.** The RTL is frozen from the commit "Lane: corner select in a stage of its own (L0)
