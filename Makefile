@@ -65,6 +65,17 @@ $(STAMPS)/route.sha: $(STAMPS)/cts.sha FORCE
 $(STAMPS)/final.sha: $(STAMPS)/route.sha FORCE
 	$(call content_stamp,final,$< $(FINAL_INPUTS))
 
+# MEMORY
+# A detailed route takes up to 35 GB and a sign-off run up to about 15, on a machine of 47 GB.
+# make signoff runs two streams side by side, so a detailed route holds HEAVY_LOCK alone (ALONE)
+# and sign-off runs share it (SHARED): one detailed route at a time, and none beside a sign-off
+# run. Recorded sign-off runs also take RECORD_LOCK, since each rewrites runs/signoff.csv.
+HEAVY_LOCK = $(abspath $(BUILD))/heavy.lock
+RECORD_LOCK = $(abspath $(BUILD))/record.lock
+ALONE = mkdir -p $(BUILD) && flock -x $(HEAVY_LOCK)
+SHARED = mkdir -p $(BUILD) && flock -s $(HEAVY_LOCK)
+RECORDING = flock -x $(RECORD_LOCK)
+
 # STAGES
 # ORFS's do- targets run a stage without looking at the dates of earlier stages.
 $(STAMPS)/synth.done: $(STAMPS)/synth.sha
@@ -95,7 +106,7 @@ $(STAMPS)/grt.done: $(STAMPS)/grt.sha $(STAMPS)/cts.done
 	touch $@
 
 $(STAMPS)/route.done: $(STAMPS)/route.sha $(STAMPS)/grt.done
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ALONE) $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 $(STAMPS)/final.done: $(STAMPS)/final.sha $(STAMPS)/route.done
@@ -128,9 +139,10 @@ eco: $(ECO_STAMP)
 $(STAMPS)/$(ECO_VARIANT).sha: $(STAMPS)/final.sha FORCE
 	$(call content_stamp,$(ECO_VARIANT),$< flow/eco.tcl)
 
+# The route step routes only when the repair step changed the block (no 6_eco_unchanged.txt).
 $(ECO_STAMP): $(STAMPS)/$(ECO_VARIANT).sha $(STAMPS)/final.done
 	$(ECO_REPAIR)
-	$(ECO_ROUTE)
+	if test -e $(ECO_RESULTS)/6_eco_unchanged.txt; then $(ECO_ROUTE); else $(ALONE) $(ECO_ROUTE); fi
 	$(ECO_FINISH)
 	touch $@
 
@@ -139,7 +151,7 @@ eco-repair:
 	$(ECO_REPAIR)
 
 eco-route:
-	$(ECO_ROUTE)
+	if test -e $(ECO_RESULTS)/6_eco_unchanged.txt; then $(ECO_ROUTE); else $(ALONE) $(ECO_ROUTE); fi
 	$(ECO_FINISH)
 
 # RELEASE 1.1 ECO
@@ -395,30 +407,41 @@ fourstate:
 # SIGN-OFF
 # From a clean checkout: the flow to GDS, sign-off's extraction of the routed block, the ECO round
 # on those parasitics, the hand-off views, the whole sign-off run on the ECO's layout, recorded in
-# runs/signoff.csv, and the project's own checks. The ECO round of variant base is eco. Release 1.1
-# and the derivative follow in turn, so that only one detailed route runs at a time.
+# runs/signoff.csv, and the project's own checks. The ECO round of variant base is eco. Two streams
+# run side by side (make -j2), each one step at a time: 1.0 followed by release 1.1, and the
+# derivative. HEAVY_LOCK keeps one detailed route at a time, with no sign-off run beside it.
 SIGNOFF_PARASITICS := build/signoff-parasitics$(if $(filter-out base,$(FLOW_VARIANT)),-$(FLOW_VARIANT))
 
 # One configuration's round: its flow to GDS, sign-off's extraction, the ECO round on it, the
 # views and the recorded sign-off run on the ECO's layout.
 signoff-round: final
-	signoff run $(SIGNOFF_CONFIG) --only parasitics -D variant=$(FLOW_VARIANT) -D flow=$(FLOW_VARIANT) \
+	$(SHARED) signoff run $(SIGNOFF_CONFIG) --only parasitics -D variant=$(FLOW_VARIANT) -D flow=$(FLOW_VARIANT) \
 	  -j $(NUM_CORES) --out $(SIGNOFF_PARASITICS)
 	$(MAKE) eco ECO_INPUT_VARIANT=$(FLOW_VARIANT) ECO_VARIANT=$(SIGNOFF_ECO) \
 	  ECO_PARASITICS=$(SIGNOFF_PARASITICS)/parasitics
 	$(MAKE) views VIEWS_VARIANT=$(SIGNOFF_ECO) ECO_INPUT_VARIANT=$(FLOW_VARIANT) ECO_VARIANT=$(SIGNOFF_ECO) \
 	  ECO_PARASITICS=$(SIGNOFF_PARASITICS)/parasitics
-	signoff run $(SIGNOFF_CONFIG) -D variant=$(SIGNOFF_ECO) -D flow=$(FLOW_VARIANT) -j $(NUM_CORES) --record
+	$(SHARED) $(RECORDING) signoff run $(SIGNOFF_CONFIG) -D variant=$(SIGNOFF_ECO) -D flow=$(FLOW_VARIANT) \
+	  -j $(NUM_CORES) --record
 
+.PHONY: signoff-release1 signoff-derivative
 signoff:
-	$(MAKE) signoff-round
-	$(MAKE) checks fourstate check-floorplan CHECK_ODB=$(RESULTS)/$(SIGNOFF_ECO)/6_final.odb
-	$(MAKE) eco1-function eco1-synth
-	$(MAKE) views VIEWS_VARIANT=eco1 ECO1_INPUT_VARIANT=$(SIGNOFF_ECO) ECO1_PARASITICS=$(SIGNOFF_PARASITICS)/parasitics \
-	  ECO_INPUT_VARIANT=$(FLOW_VARIANT) ECO_VARIANT=$(SIGNOFF_ECO) ECO_PARASITICS=$(SIGNOFF_PARASITICS)/parasitics
-	signoff run $(ECO1_SIGNOFF_CONFIG) -j $(NUM_CORES) --record
-	$(MAKE) checks-eco1 fourstate-eco1
-	$(MAKE) c8-function
-	$(MAKE) c8-signoff-round; result=$$?; \
-	  $(MAKE) -k c8-checks c8-check-floorplan fourstate-c8 CHECK_ODB=$(C8_RESULTS)_eco/6_final.odb || result=1; \
+	$(MAKE) -j2 signoff-release1 signoff-derivative
+
+# 1.0 and release 1.1, which is an ECO of 1.0's signed-off layout.
+signoff-release1:
+	$(MAKE) -j1 signoff-round
+	$(MAKE) -j1 checks fourstate check-floorplan CHECK_ODB=$(RESULTS)/$(SIGNOFF_ECO)/6_final.odb
+	$(MAKE) -j1 eco1-function eco1-synth
+	$(MAKE) -j1 views VIEWS_VARIANT=eco1 ECO1_INPUT_VARIANT=$(SIGNOFF_ECO) \
+	  ECO1_PARASITICS=$(SIGNOFF_PARASITICS)/parasitics ECO_INPUT_VARIANT=$(FLOW_VARIANT) ECO_VARIANT=$(SIGNOFF_ECO) \
+	  ECO_PARASITICS=$(SIGNOFF_PARASITICS)/parasitics
+	$(SHARED) $(RECORDING) signoff run $(ECO1_SIGNOFF_CONFIG) -j $(NUM_CORES) --record
+	$(MAKE) -j1 checks-eco1 fourstate-eco1
+
+# The derivative. Its model's cases come first, from its patched copy of the sources.
+signoff-derivative:
+	$(MAKE) -j1 c8-function
+	$(MAKE) -j1 c8-signoff-round; result=$$?; \
+	  $(MAKE) -j1 -k c8-checks c8-check-floorplan fourstate-c8 CHECK_ODB=$(C8_RESULTS)_eco/6_final.odb || result=1; \
 	  exit $$result
