@@ -66,7 +66,8 @@ $(STAMPS)/final.sha: $(STAMPS)/route.sha FORCE
 	$(call content_stamp,final,$< $(FINAL_INPUTS))
 
 # MEMORY
-# A detailed route takes up to 35 GB and a sign-off run up to about 15, on a machine of 47 GB.
+# A detailed route takes up to 35 GB, release 1.1's edit and held-net route steps up to about 17
+# and a sign-off run up to about 15, on a machine of 47 GB.
 # make signoff runs two streams side by side, so a detailed route holds HEAVY_LOCK alone (ALONE)
 # and sign-off runs share it (SHARED): one detailed route at a time, and none beside a sign-off
 # run. Recorded sign-off runs also take RECORD_LOCK, since each rewrites runs/signoff.csv.
@@ -187,14 +188,14 @@ $(STAMPS)/eco1.sha: $(STAMPS)/$(ECO_VARIANT).sha FORCE
 	$(call content_stamp,eco1,$< eco/eco1/layout.tcl eco/eco1/hold_nets.py eco/eco1/check_wires.py)
 
 $(STAMPS)/eco1.done: $(STAMPS)/eco1.sha $(ECO_STAMP)
-	$(ECO1_RUN) ECO_STEP=edit RUN_LOG_NAME_STEM=6_eco1_edit
+	$(ALONE) $(ECO1_RUN) ECO_STEP=edit RUN_LOG_NAME_STEM=6_eco1_edit
 	rm -f $(ECO1_RESULTS)/6_eco1_faults.txt
 	touch $(ECO1_RESULTS)/6_eco1_faults.txt
 	for attempt in 1 2 3; do \
 	  python3 eco/eco1/hold_nets.py $(ECO1_RESULTS)/6_eco1_edit.def $(ECO1_RESULTS)/6_eco1_nets.txt \
 	    $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(ECO1_RESULTS)/6_eco1_held.def \
 	    --faults $(ECO1_RESULTS)/6_eco1_faults.txt || exit 1; \
-	  $(ECO1_RUN) ECO_STEP=route RUN_LOG_NAME_STEM=6_eco1_route_$$attempt || exit 1; \
+	  $(ALONE) $(ECO1_RUN) ECO_STEP=route RUN_LOG_NAME_STEM=6_eco1_route_$$attempt || exit 1; \
 	  $(ECO1_RUN) ECO_STEP=fill RUN_LOG_NAME_STEM=6_eco1_fill_$$attempt || exit 1; \
 	  test -s $(ECO1_RESULTS)/6_eco1_new_faults.txt || break; \
 	  cat $(ECO1_RESULTS)/6_eco1_new_faults.txt >> $(ECO1_RESULTS)/6_eco1_faults.txt; \
