@@ -361,8 +361,9 @@ Which release to take
 
 Take 1.1 where four channels a cycle serve, since it clamps the correlations to -127 to 127. Take the
 derivative where the product needs more than 0.25 points a cycle at eight channels; its results are
-1.1's. It is signed off (signoff-c8-3, SIGNOFF PASS with ``--release``), and release 2.0, one ``make
-signoff`` from a clean checkout for all three configurations, is the release that will hand it over.
+1.1's. Release 2.0 (commit 4a8cdd0) hands it over: release-3 built and signed off all three
+configurations from a clean checkout (runs/2026-12-24-release-3.rst), with the derivative's stream
+resumed once after it was killed for memory. Take its views from ``views/c8``.
 
 Reset, streams and frames
 -------------------------

@@ -11,22 +11,22 @@ SRAM macros. Releases 1.0 and 1.1 process four channels a cycle, and the derivat
 
 | Target | Specification | 1.0 | 1.1 | Derivative | Run (1.0, 1.1, derivative) |
 |---|---|---|---|---|---|
-| Clock, setup | 1.0 GHz at SS, 0.63 V, 100 C, 30 ps uncertainty | WNS +6.5 ps (func SS) | +6.5 ps | +14.2 ps | release-1, release-2, signoff-c8-2 |
-| Hold | met at SS, TT and FF, 8 ps uncertainty | +19.4 ps SS, +11.9 ps TT, +3.3 ps FF | +19.4, +11.9, +2.9 ps | +18.2, +12.2, +6.2 ps | release-1, release-2, signoff-c8-2 |
-| `scan_en`, shift mode | 10 ns, 4,000 ps budget | setup +4.78 ns SS, hold +0.05 ns FF | setup +4.78 ns SS | setup +4.61 ns SS | signoff-timing-base, signoff-eco1d, signoff-c8-2 |
-| Port-register clock skew | within 50 ps of the mean | 37.9 ps | 37.8 ps | 31.7 ps SS, 20.1 ps FF | release-1, release-2, signoff-c8-2 |
-| Clock-pin slew | at most 60 ps at TT | 41.9 ps | 41.9 ps | 55.0 ps | release-1, release-2, signoff-c8-2 |
-| Data-pin slew | at most 320 ps | no pin over | no pin over | no pin over | release-1, release-2, signoff-c8-2 |
-| Cells | about 50,000 placed (72,000 planned for the derivative) | 54,400 placed, 50,919 synthesized | 54,406 placed | 70,631 placed, 64,892 synthesized | release-1, release-2, c8-route-2 |
-| Channels per cycle | 4 to 16 | 4 | 4 | 8 | synth-c4, synth-c4, signoff-c8-2 |
-| Sustained throughput | at least 0.4 points a cycle at 8 channels, 1.0 and 1.1 scaled | 0.50 scaled (0.25 at 4 channels) | 0.50 scaled | 0.4793 | release-1, release-2, signoff-c8-2 |
-| Outline | 4:1, 46% starting utilization, frozen die | die 437.724 x 109.350 um, core 435.564 x 107.190 um | same | die 457.110 x 114.480 um (52,330 um2), core 454.950 x 112.320 um, frozen | release-1, release-2, c8-place-3 |
-| SLVT share | at most 32% of cells | 9.7% | 9.7% | 9.4% | release-1, release-2, c8-route-2 |
-| Static IR drop | 2% per rail | 1.51% | 1.51% | 1.18% VDD, 1.10% VSS | release-1, release-2, signoff-c8-2 |
-| Power on the workload | (estimate) | 76.0 mW, 58.0 mW of it SRAM estimates | 76.0 mW | 88.4 mW | release-1, release-2, signoff-c8-2 |
-| DRC, LVS | kit deck clean, every pin traced | 0 beyond the stock block, LVS pass, 0 router markers | pass | pass, 0 router markers | release-1, release-2, signoff-c8-2 |
+| Clock, setup | 1.0 GHz at SS, 0.63 V, 100 C, 30 ps uncertainty | WNS +6.5 ps (func SS) | +6.5 ps | +14.2 ps | release-1, release-2, release-3 |
+| Hold | met at SS, TT and FF, 8 ps uncertainty | +19.4 ps SS, +11.9 ps TT, +3.3 ps FF | +19.4, +11.9, +2.9 ps | +18.2, +12.2, +6.2 ps | release-1, release-2, release-3 |
+| `scan_en`, shift mode | 10 ns, 4,000 ps budget | setup +4.78 ns SS, hold +0.05 ns FF | setup +4.78 ns SS | setup +4.61 ns SS | signoff-timing-base, signoff-eco1d, release-3 |
+| Port-register clock skew | within 50 ps of the mean | 37.9 ps | 37.8 ps | 31.7 ps SS, 20.1 ps FF | release-1, release-2, release-3 |
+| Clock-pin slew | at most 60 ps at TT | 41.9 ps | 41.9 ps | 55.0 ps | release-1, release-2, release-3 |
+| Data-pin slew | at most 320 ps | no pin over | no pin over | no pin over | release-1, release-2, release-3 |
+| Cells | about 50,000 placed (72,000 planned for the derivative) | 54,400 placed, 50,919 synthesized | 54,406 placed | 70,631 placed, 64,892 synthesized | release-1, release-2, release-3 |
+| Channels per cycle | 4 to 16 | 4 | 4 | 8 | synth-c4, synth-c4, release-3 |
+| Sustained throughput | at least 0.4 points a cycle at 8 channels, 1.0 and 1.1 scaled | 0.50 scaled (0.25 at 4 channels) | 0.50 scaled | 0.4793 | release-1, release-2, release-3 |
+| Outline | 4:1, 46% starting utilization, frozen die | die 437.724 x 109.350 um, core 435.564 x 107.190 um | same | die 457.110 x 114.480 um (52,330 um2), core 454.950 x 112.320 um, frozen | release-1, release-2, release-3 |
+| SLVT share | at most 32% of cells | 9.7% | 9.7% | 9.4% | release-1, release-2, release-3 |
+| Static IR drop | 2% per rail | 1.51% | 1.51% | 1.18% VDD, 1.10% VSS | release-1, release-2, release-3 |
+| Power on the workload | (estimate) | 76.0 mW, 58.0 mW of it SRAM estimates | 76.0 mW | 88.4 mW | release-1, release-2, release-3 |
+| DRC, LVS | kit deck clean, every pin traced | 0 beyond the stock block, LVS pass, 0 router markers | pass | pass, 0 router markers | release-1, release-2, release-3 |
 | ECO size | goals set from the cone | | 6 cells added, none removed or moved, 22 nets rerouted | | release-2 |
-| Result range | -128 to 127 in 1.0, -127 to 127 from 1.1 on | bench passes | bench passes, only -128 results move | bench passes on 1.1's cases | release-1, release-2, signoff-c8-2 |
+| Result range | -128 to 127 in 1.0, -127 to 127 from 1.1 on | bench passes | bench passes, only -128 results move | bench passes on 1.1's cases | release-1, release-2, release-3 |
 
 ## Status
 
@@ -39,16 +39,19 @@ Its figures come from release-2, one `make signoff` from a clean checkout that g
 `signoff run --release` passes for both (signoff-baserel, signoff-eco1r), `signoff/pending` is empty and
 both dies lie inside the frozen outline. The table names the run of every other figure.
 
-The eight-channel derivative `aludra_dcs_c8` is signed off on its closure pass (c8-route-2 and its ECO
-round, runs/2026-12-24-c8-closure.rst): `signoff run signoff/aludra_dcs_c8.toml --release` gave SIGNOFF
-PASS with 30 checks and the record equal (signoff-c8-3), after signoff-c8-2 recorded its figures, and
-`signoff/pending` is empty. The own checks pass on it, and its views are in `views/c8`. The derivative's
-column names these runs. Release 2.0, one `make signoff` from a clean checkout for all three
-configurations, has not run yet.
+The eight-channel derivative `aludra_dcs_c8` is signed off, and release 2.0, commit 4a8cdd0, hands it over
+with 1.0 and 1.1. Its figures come from release-3, `make signoff` from a clean checkout of 4a8cdd0
+(runs/2026-12-24-release-3.rst). That run gave SIGNOFF PASS for 1.0 (29 checks), 1.1 (30) and the
+derivative (29), each with the lock check, and the own checks passed on all three. The derivative's
+stream was killed for memory in its ECO route and was resumed by `make signoff-derivative` in the same
+clone, so make signoff did not end in one piece. Its figures equal the committed records (signoff-c8-2):
+all 95 but the RTL simulation time. `signoff run --release` inside the clone gave SIGNOFF PASS for all three, with the record equal
+(20, 20 and 19 figures). `signoff/pending` is empty.
 
 Open work and listed weaknesses:
-- Release 2.0's `make signoff` from a clean checkout. After the closure's script changes 1.0's netlist
-  and DEF still hash as release-2's (08f06557... and ddb722d4..., rebuild-4).
+- Release 2.0's `make signoff` did not run in one piece (release-3): release 1.1's ECO steps ran
+  beside the derivative's ECO route, and the kernel killed the route. d8275ac puts those steps under
+  the route lock; an uninterrupted run of make signoff with it is still to do.
 - Some mutants survive, for the reasons that doc/plan.rst gives. Two in the derivative's left ingress
   are caught by its own unit bench, not by the locked bench.
 - The derivative's tree meets the plan's 30 ps for port registers with 1.0 ps to spare at SS after the
@@ -66,10 +69,10 @@ OpenROAD-flow-scripts in `$FLOW_HOME` with ASAP7, Yosys with slang, Verilator, I
 `make test` is the test command that CI runs. It covers the function checks of `signoff`, 1.1's bench, the
 flow through placement, `signoff --early` and the floorplan check, the derivative's bench and its early
 run on its synthesized netlist, and the unit bench of the derivative's left ingress with its two mutants.
-It took 18 min 0 s at 6 threads beside a detailed route (ci-4, on b069d89). The other main targets are:
-- `make signoff` rebuilds and signs off 1.0, 1.1 and the derivative in turn, one detailed route at a time,
-  and runs the own checks, in hours and outside CI. Its latest run from a clean checkout is release-2
-  (runs/2026-12-24-release.rst), from before the derivative.
+It took 15 min 43 s at 6 threads beside a detailed route (ci-5, on 4a8cdd0). The other main targets are:
+- `make signoff` rebuilds and signs off 1.0 with 1.1 beside the derivative (`make -j2`), one detailed
+  route at a time, and runs the own checks, in about 3.5 hours and outside CI. Its latest run from a
+  clean checkout is release-3 (runs/2026-12-24-release-3.rst).
 - `make synth`, `floorplan`, `place`, `cts`, `route` and `final` run the flow stage by stage. A stage whose
   inputs hash as before is kept, also in a restored `build/`, which may be a link to a cache.
 - `make eco` runs the ECO round on sign-off's parasitics, `make views` writes the hand-off views, and
