@@ -113,3 +113,4 @@ ci-4,CI,,,,,,,,.ci/run on a clean clone of b069d89 with an empty HOME at 6 threa
 ci-5,CI,,,,,,,,.ci/run on a clean clone of 4a8cdd0 with an empty HOME at 6 threads beside a detailed route: pass in 15 min 43 s
 release-3,GDS,,,,0,0,,,make signoff NUM_CORES=8 from a clean clone of 4a8cdd0 (two streams side by side): 1.0 and 1.1 SIGNOFF PASS with lock (29 and 30 checks) and own checks pass; derivative's ECO route killed for memory beside release 1.1's ECO steps; make exit 2 after 3 h 27 min; make signoff-derivative in the same clone then gave SIGNOFF PASS for aludra_dcs_c8 (29 checks with lock) and own checks pass in 1 h 33 min; all three records equal the committed runs/signoff.csv (runs/2026-12-24-release-3.rst)
 release-3-rel,sign-off,,,,,,,,signoff run --release inside release-3's clone: aludra_dcs SIGNOFF PASS 30 (record 20 of 20); aludra_dcs_eco1 SIGNOFF PASS 31 (record 20 of 20); aludra_dcs_c8 SIGNOFF PASS 30 (record 19 of 19); lock passed in each
+ci-6,CI,,,,,,,,.ci/run on a clean clone of 1b5a904 with an empty HOME at 8 threads: pass in 15 min 20 s
