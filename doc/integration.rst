@@ -33,8 +33,11 @@ Constraints by mode        yes       ``aludra_dcs.func.sdc``, ``aludra_dcs.shift
 ========================== ========= ================================================
 
 The two Liberty files come from sessions with one corner loaded each (SS at 0.63 V and 100 C, FF),
-from the functional SDC without driving cells. The SPEF is the flow's extraction, which for
-final-c4-17 equals the one that sign-off read in signoff-3 but for its date line.
+from the functional SDC without driving cells. That SDC holds ``scan_en`` at 0, so ``scan_en`` has a
+capacitance and no timing arc in any committed Liberty model (1.0, 1.1 and the derivative, SS and FF).
+The chip therefore times its change from shift to capture itself, to the budget given in Scan. The
+SPEF is the flow's extraction, which for final-c4-17 equals the one that sign-off read in signoff-3
+but for its date line.
 
 Clock
 -----
@@ -264,8 +267,8 @@ Shift runs as follows:
   times its change from shift to capture at 10 ns with the 4,000 ps budget. On the rebuilt 1.0
   block its worst setup slack is +4.78 ns at SS, to the scan enables of ``u_offset_ingress``, behind
   a buffer tree of about 1.07 ns, and its worst hold slack is +0.05 ns at FF (signoff-timing-base
-  and a session on its netlist and parasitics). ``scan_en`` must therefore settle at least 4 ns
-  before the edge that first sees it.
+  and a session on its netlist and parasitics). Each change of ``scan_en`` must therefore arrive
+  within that 4,000 ps budget, as for any other input in shift mode.
 
 During shift the tester holds ``scan_en`` high. ``rst_n`` and the stream inputs do not reach the
 chains and may stay at any value. The shift simulation held ``rst_n`` high and every stream input
@@ -334,10 +337,12 @@ Rate and ``lf_``
 ~~~~~~~~~~~~~~~~
 
 The derivative's sign-off bench measured 0.4793 points a cycle on the workload (signoff-c8-3), where
-1.0 gives 0.25 at four channels. ``lf_tready`` takes at most three beats in any four consecutive
-cycles, where 1.0 takes one every cycle, and at a frame end it waits for the next frame's configuration
-as doc/interface.rst states. The extractor holds a beat while ``tready`` is low, as AXI4-Stream
-requires, and no result or order changes.
+1.0 gives 0.25 at four channels. ``lf_`` takes at most three beats of a frame in any four consecutive
+cycles, where 1.0 takes up to one a cycle, with single low cycles while a left-queue write waits for a
+lane's read. Both can hold ``lf_tready`` low for longer while the left queue is full, and at a frame
+end until the next frame's configuration has been taken, as the Aludra-DCS interface states. The
+extractor holds a beat while ``tready`` is low, as AXI4-Stream requires, and no result or order
+changes.
 
 Clock and views
 ~~~~~~~~~~~~~~~
@@ -371,7 +376,7 @@ Reset, streams and frames
 The Aludra-DCS interface gives these rules in full, in its sections "Reset", "Frames" and
 "Ordering and flow control". In brief:
 
-- ``rst_n`` is synchronous and must be low for at least two clock cycles. The logic is reset three
+- ``rst_n`` is synchronous and must be low for at least three clock cycles. The logic is reset three
   cycles after the pin, and every ``tready`` falls one cycle before the logic behind it. The first
   transfer into the block can complete at the fourth edge after the first edge at which ``rst_n`` is
   high again.
@@ -382,6 +387,7 @@ The Aludra-DCS interface gives these rules in full, in its sections "Reset", "Fr
 - A configuration beat opens every frame on ``ofs_``, and the first beat of a frame on ``rf_`` and
   ``lf_`` waits until that configuration has been taken.
 - ``rf_`` must never wait on ``lf_``, and the extractor must let ``rf_`` lead ``lf_`` by 2W - 64
-  pixels (448 pixels at W = 256). An extractor that sends both streams from one row buffer at the same
-  position deadlocks at pixel 64.
+  pixels (448 pixels at W = 256). The lead is counted within a frame, and ``lf_`` must finish a frame
+  without waiting for ``rf_`` beats of the next one. An extractor that sends both streams from one row
+  buffer at the same position deadlocks at pixel 64.
 - ``cor_`` may be stalled at any time without loss.

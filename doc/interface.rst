@@ -110,8 +110,9 @@ Ordering and flow control
   rows in a ring. Pixel (x, y) starts only once right row y+1 is complete (or y+1 = H). Right row y+3
   is accepted only once every pixel of row y has read its samples.
 - Because of these two rules, ``rf_`` must never wait on ``lf_`` and must be able to lead it by
-  2W - 64 pixels. An extractor that sends both streams from one row buffer at the same pixel position
-  deadlocks at pixel 64 for any W above 32.
+  2W - 64 pixels. The lead is counted within a frame, and ``lf_`` must finish a frame without waiting
+  for ``rf_`` beats of the next one. An extractor that sends both streams from one row buffer at the
+  same pixel position deadlocks at pixel 64 for any W above 32.
 - The next frame's right rows are accepted while the last rows of a frame are still processed, once its
   configuration beat has been taken. The first beat of a frame on ``rf_`` and on ``lf_`` waits with
   ``tready`` low until the block has taken that frame's configuration beat on ``ofs_``. It is not taken
@@ -119,15 +120,20 @@ Ordering and flow control
   earliest, so the first beat completes at the third edge after it or later. After a reset this applies
   to every beat up to the first ``tuser`` beat, because any of them may open the first frame.
 - The block takes the configuration of frame N+2 only once it has started every pixel of frame N, so
-  ``ofs_`` can wait at a configuration beat.
+  ``ofs_`` can wait at a configuration beat. ``ofs_tready`` is high while the block waits for a
+  configuration beat that it may take. At a frame end it may take one only once it has room for the
+  frame's last pixel beat, so ``ofs_tready`` can stay low after that beat while the offset queue is
+  full.
 - Each pixel is processed with the W, H and shift of its own frame. A change of any of them between
   frames applies exactly from the first pixel of the new frame, including while results of the previous
   frame are still leaving.
 - Back-pressure on ``cor_`` stalls the block without loss. ``cor_tdata`` and ``cor_tlast`` hold while
   ``cor_tvalid`` is high and ``cor_tready`` is low.
 - Requests that meet inside the block (the two lanes on one right-row bank, a lane and a row write on one
-  bank, a new configuration against pixels in flight) change timing only, never a result. There is no
-  order between streams to keep beyond the rules above.
+  bank, a new configuration against pixels in flight) change timing only, never a result.
+- Pixels start in pairs, 4n with 4n+2 and 4n+1 with 4n+3, so the results of a pixel can wait for the
+  ``ofs_`` beats of the pixel two after it. An update unit that holds back pixel beats until results
+  arrive must allow at least three pixels with results still to come.
 
 Reset
 -----
@@ -149,7 +155,8 @@ enters reset, and it can rise one cycle after the logic leaves it at the earlies
 then; ``rf_tready`` and ``lf_tready`` rise once the first configuration beat has been taken (see
 Ordering and flow control). ``cor_tdata`` and ``cor_tlast`` are cleared with ``cor_tvalid``. No port accepts a transfer while the logic
 behind it is in reset. Transfers that complete at edges k to k+2 are taken and then lost in the reset.
-The minimum assertion length is two cycles (``rst_n`` low at two consecutive rising edges).
+The minimum assertion length is three cycles (``rst_n`` low at three consecutive rising edges), so
+every ``tready`` is low at edge m.
 
 A reset clears the queues, the right-row ring, the configuration and every pixel in flight. After it,
 ``rf_`` and ``lf_`` drop beats until a beat with ``tuser`` high, and ``ofs_`` drops pixel beats until a
@@ -185,16 +192,19 @@ module and hand-off cell are named ``aludra_dcs_c8``.
 - Results. They are release 1.1's, from -127 to 127.
 - ``lf_``. ``lf_tready`` is decided from the input buffer's count with the cycle's push but without its
   pop. When a beat fills the two-entry buffer and a beat leaves it in the same cycle, ``lf_tready`` is
-  low for one cycle in which 1.0 holds it high. ``lf_`` therefore takes at most three beats in any four
-  consecutive cycles. Within a frame and while the left queue has room, a burst offered after four or
-  more cycles without ``lf_tvalid`` completes its first three beats at consecutive edges, the first at
-  the edge where it is first offered. If the lanes also take each left vector at once, beats offered
-  back to back keep to three in every four cycles (192 beats in 256 cycles in the left ingress unit
-  bench, ``make test-left-ingress``). When the next frame's configuration beat completes on ``ofs_`` at
-  least two edges before the last ``lf_`` beat of a frame, the frame end does not show on ``lf_``, and
-  every beat completes at the edge it would inside one frame. When it completes later, ``lf_tready`` is
-  low after that last beat and rises two edges after the configuration transfer. A waiting first beat
-  of the next frame then completes exactly at the third edge after the configuration transfer.
+  low for one cycle in which 1.0 holds it high. ``lf_`` therefore takes at most three beats of a frame
+  in any four consecutive cycles. The left queue has room while fewer than 64 pixels taken on ``lf_``
+  have results still to leave. That count bounds the pixels that wait in the queue for a lane, and the
+  queue takes a pixel while fewer than 64 wait. Within a frame and while the left queue has room, a
+  burst offered after four or more cycles without ``lf_tvalid`` completes its first three beats at
+  consecutive edges, the first at the edge where it is first offered. If the lanes also take each left
+  vector at once, beats offered back to back keep to three in every four cycles (192 beats in 256 cycles
+  in the left ingress unit bench, ``make test-left-ingress``). When the next frame's configuration beat
+  completes on ``ofs_`` at least two edges before the last ``lf_`` beat of a frame, the frame end does
+  not show on ``lf_``, and every beat completes at the edge it would inside one frame. When it completes
+  later, ``lf_tready`` is low after that last beat. While the left queue has room, it then rises two
+  edges after the configuration transfer, and a waiting first beat of the next frame completes exactly
+  at the third edge after the configuration transfer.
 - ``rf_``. Each right-row beat is loaded into its bank's staging register one cycle after the row
   writer takes it from its input buffer, where 1.0 loads it in the same cycle, and the bank counts as
   occupied while the load is on its way. Each right row is therefore complete one cycle later, so

@@ -242,7 +242,7 @@ Reset and clocking
   the pin
 
 A ``tready`` register is cleared while either reset is active, so it also stays low for the cycle after
-the logic leaves reset. doc/interface.rst gives the edges and the minimum assertion of two cycles. No
+the logic leaves reset. doc/interface.rst gives the edges and the minimum assertion of three cycles. No
 flip-flop has an asynchronous reset, because no ASAP7 scan flop has one.
 
 Every register group with an enable is clock-gated through ``dcs_clock_gate`` (the kit's ICG cell, test
@@ -438,15 +438,22 @@ frames         back-to-back frames with W and shift changes, ``rf_`` two rows ah
 heights        H = 17, 18, 19 and 20 back to back at W = 256
 reset_mid      reset of the block alone in mid-frame while the sources keep running
 reset_restart  reset between the three streams' frame starts, then a common restart
-reset_random   random inputs, a reset of minimum length, an access in the first cycle after it
+reset_random   random inputs, a two-cycle reset, an access in the first cycle after it
 peak           no conflicts and ``cor_tready`` high: at most 0.5 x C/8 points a cycle
 ============== ================================================================================
 
 Every run also asserts that no transfer completes while the logic behind a port is in reset, that
 ``tready`` rises no earlier than edge m+3, that ``ofs_tready`` is high at edge m+4, and that a stalled
 ``cor_`` beat holds. At four channels the workload gives 0.2499 points a cycle (0.4998 scaled to eight
-channels) and the first result leaves 36 cycles after the first pixel beat (sign-off bench run of the
-RTL of 23 December, with the L0 stage; 35 before it).
+channels). The first result leaves 36 cycles after the first pixel beat at four channels when right
+rows 0 and 1 and the left vectors of pixels 0 to 3 have been taken before that beat, ``ofs_`` then
+sends a beat every cycle and ``cor_tready`` is high. The peak run measures it so, with 64 left vectors
+in place (sign-off bench run of the RTL of 23 December, with the L0 stage; 35 before it), and gives
+36 for release 1.1 as well (signoff-eco1e).
+
+The reset_random and reset_mid runs hold ``rst_n`` low for two cycles, one under the minimum. Only the
+stalls run resets for exactly three cycles, at its start, so no run tests a reset of minimum length
+from a random state or in mid-traffic.
 
 The sign-off tool's function checks run in CI: bench, coverage (100% of lines, 96.7% of branches in
 signoff-2) and mutants (28 of 30 over all modules, 18 of 20 in control logic). The surviving mutants are a width bit
