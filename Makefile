@@ -210,8 +210,9 @@ $(STAMPS)/eco1.done: $(STAMPS)/eco1.sha $(ECO_STAMP)
 # Each c8- target runs the flow's stage of the same name on the derivative, in variant c8.
 include derivative/c8.mk
 include tests/left_ingress/left_ingress.mk
+include tests/peak_rate/peak_rate.mk
 
-C8_STAGES := synth floorplan place cts grt route final eco eco-repair eco-route signoff-round bank-paths ir \
+C8_STAGES := synth floorplan place cts grt route final eco eco-repair eco-route signoff-round bank-paths sram-checks ir \
              check-floorplan check-clock check-vt check-gating check-cells check-scan checks views views-update
 C8_FLOW = $(MAKE) --no-print-directory FLOW_VARIANT=c8 FLOW_CONFIG=flow/config_c8.mk DESIGN=aludra_dcs_c8 \
           SYNTH_RTL='$(C8_SOURCE)/rtl/*.sv' SYNTH_PREREQ=c8-source LIMITS=signoff/aludra_dcs_c8.limits.toml \
@@ -332,6 +333,18 @@ bank-paths: $(STAMPS)/$(BANK_STAGE).done
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/report_bank_paths.tcl RUN_LOG_NAME_STEM=bank_paths_$(BANK_STAGE) \
 	  CORNERS=slow $(BANK_STAGE_FILES)
 
+# The worst setup and hold slack at the SRAM inputs of a routed variant, on sign-off's parasitics, in
+# both modes, as the SDC derates them and with 10% on the SRAM checks.
+SRAM_VARIANT ?= $(SIGNOFF_ECO)
+SRAM_PARASITICS ?= $(SIGNOFF_PARASITICS)/parasitics
+.PHONY: sram-checks
+sram-checks:
+	for mode in func shift; do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/report_sram_checks.tcl RUN_LOG_NAME_STEM=sram_checks_$$mode \
+	    SRAM_MODE=$$mode SRAM_RESULTS=$(abspath $(RESULTS)/$(SRAM_VARIANT)) \
+	    SRAM_PARASITICS=$(abspath $(SRAM_PARASITICS)) || exit 1; \
+	done
+
 # The ECO keeps the clock tree, placement and scan chains of release 1.0, which sign-off's frozen
 # check holds, so check-clock judges that tree after CTS as for 1.0. The other checks read the
 # ECO's routed block.
@@ -379,7 +392,8 @@ test-c8: c8-function c8-synth
 
 # The derivative's left ingress has a unit bench of its own, which must fail on two mutants of its
 # tready logic that the locked bench does not catch.
-test: test-function test-eco1 place test-early check-floorplan test-c8 test-left-ingress left-ingress-mutants
+test: test-function test-eco1 place test-early check-floorplan test-c8 test-left-ingress left-ingress-mutants \
+      test-c8-peak-rate c8-peak-rate-unmended
 
 # LAYOUT PICTURE
 # doc/layout.png is generated: make picture DEF=<a DEF written from the stage's database>

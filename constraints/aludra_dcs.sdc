@@ -47,10 +47,16 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM views are typical only, so they take twice the derate of the kit cells.
+# The SRAM views are typical only, so their delays take twice the derate of the kit cells. The
+# derivative's setup and hold checks at the SRAM pins take 10% too. Releases 1.0 and 1.1 were laid
+# out without a check derate and keep their layout, so their SRAM checks carry none.
 set dcs_srams [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256 */fakeram7_128x64}]
 set_timing_derate -early 0.90 -cell_delay $dcs_srams
 set_timing_derate -late 1.10 -cell_delay $dcs_srams
+if {[current_design] eq "aludra_dcs_c8"} {
+  set_timing_derate -late 1.10 -cell_check $dcs_srams
+  set_timing_derate -early 1.10 -cell_check $dcs_srams
+}
 
 # PORT BUDGETS
 # Delays count from the mean clock arrival at the registers once the tree is built.

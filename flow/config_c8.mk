@@ -42,5 +42,6 @@ export CTS_ARGS = -repair_clock_nets -no_obstruction_aware -buf_list $(CTS_BUF_L
 
 # REPAIR
 # One placement buffer drove 91 pins, and their routed slew reached 345 ps against 320 at FF
-# (signoff-c8-1). Repair aims 20% under the limit.
+# (signoff-c8-1). The slew repairs at placement, of the enable nets after the tree and at global
+# route aim 20% under the limit. The ECO round repairs to the limit on sign-off's parasitics.
 export SLEW_MARGIN = 20

@@ -221,4 +221,8 @@ if {[info exists ::env(CTS_LOAD_MIN)]} {
 # ENABLE NETS
 # The copies load each enable and test enable with more pins and longer wire.
 estimate_parasitics -placement
-repair_design
+if {[env_var_exists_and_non_empty SLEW_MARGIN]} {
+  repair_design -slew_margin $::env(SLEW_MARGIN)
+} else {
+  repair_design
+}

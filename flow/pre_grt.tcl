@@ -1,8 +1,10 @@
 # SLEW MARGIN
 # The global-route estimate read the slowest data pins of final-c4-16 10 to 15% under sign-off's
 # extraction (298 ps against 330 ps at SS on bank read-data nets), so the slew repair at this
-# step keeps 15% in hand.
-set ::env(SLEW_MARGIN) 15
+# step keeps 15% in hand where the configuration sets no margin of its own.
+if {![env_var_exists_and_non_empty SLEW_MARGIN]} {
+  set ::env(SLEW_MARGIN) 15
+}
 
 # REPAIR AFTER GLOBAL ROUTING
 # The flow's global-route step repairs with repair_timing_helper after setting the platform's
