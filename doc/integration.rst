@@ -128,8 +128,11 @@ Some points need care when the block is timed at the chip:
   hand-off SDC they are 30 to 67 ps easier on input setup and 8 to 39 ps easier on output setup at
   SS, and 18 to 34 ps easier on output hold at FF, while input hold at FF agrees within 8 ps
   (views-c4-17). The chip must keep that margin itself at the block's ports.
-- The SRAM views are typical only and carry a 10% derate, so every path through a macro is an
-  estimate.
+- The SRAM views are typical only, so every path through a macro is an estimate. Sign-off derates
+  their delays by 10%. The setup and hold checks at their pins carry no derate in 1.0 and 1.1, where
+  10% would leave -0.8 ps of hold at bank 0's ``wd_in[111]`` against +4.2 ps without it (sram-r4-10,
+  sram-r4-11). Release 2.0's derivative was signed off without it as well. From commit e003f60 the
+  derivative carries it in its SDC and hand-off SDC.
 
 Pins
 ----
@@ -336,8 +339,10 @@ the 2% budget to the chip's grid above it, against 0.49 points for 1.0 (1.51%).
 Rate and ``lf_``
 ~~~~~~~~~~~~~~~~
 
-The derivative's sign-off bench measured 0.4793 points a cycle on the workload (signoff-c8-3), where
-1.0 gives 0.25 at four channels. ``lf_`` takes at most three beats of a frame in any four consecutive
+Release 2.0's derivative measured 0.4793 points a cycle on the workload (signoff-c8-3), where 1.0
+gives 0.25 at four channels. From commit e003f60 its lanes hold four pixels of results, and it measures
+0.4989 (signoff-c8-4) and reaches its peak of 0.5 with no bank conflicts and ``cor_tready`` high
+(peak-rate-1). That layout is not yet signed off. ``lf_`` takes at most three beats of a frame in any four consecutive
 cycles, where 1.0 takes up to one a cycle, with single low cycles while a left-queue write waits for a
 lane's read. Both can hold ``lf_tready`` low for longer while the left queue is full, and at a frame
 end until the next frame's configuration has been taken, as the Aludra-DCS interface states. The

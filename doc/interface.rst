@@ -186,9 +186,9 @@ clock, modes and port budgets, and every rule of this note holds for it except a
 module and hand-off cell are named ``aludra_dcs_c8``.
 
 - Rate. It works eight channels a cycle, so its peak is one point every two cycles (0.5 points a cycle)
-  with no conflicts and ``cor_tready`` high. Its sign-off bench run measured 0.4793 points a cycle on
-  the workload (signoff-c8-1), and a bench run outside sign-off gave 0.4840 on the peak run
-  (runs/2026-12-24-c8-placement.rst).
+  with no conflicts and ``cor_tready`` high. Its sign-off bench run measured 0.4989 points a cycle on
+  the workload (signoff-c8-4), and its peak-rate bench 0.5000 at W = 256 (peak-rate-1,
+  ``make test-c8-peak-rate``).
 - Results. They are release 1.1's, from -127 to 127.
 - ``lf_``. ``lf_tready`` is decided from the input buffer's count with the cycle's push but without its
   pop. When a beat fills the two-entry buffer and a beat leaves it in the same cycle, ``lf_tready`` is

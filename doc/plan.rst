@@ -76,7 +76,9 @@ with ports ``clk``, ``ce``, ``we``, ``addr``, ``wdata`` and ``rdata``. Read data
 rising edge that takes the read and is valid for that cycle only. The kit ships no usable model for two
 of the macros, so rtl/macro_models/ holds the project's own models of all three, read by simulation and
 never by synthesis. The macros have a typical Liberty view only, so every figure that depends on their
-timing or power is an estimate, and sign-off derates them by 10%.
+timing or power is an estimate, and sign-off derates their delays by 10%. The derivative's sign-off
+also derates the setup and hold checks at their pins by 10%. Releases 1.0 and 1.1 carry no derate on
+these checks (Timing budgets).
 
 Units
 -----
@@ -180,14 +182,18 @@ in place, run grt-c4-13); L0 costs one cycle of latency and about 150 registers 
 
 The left vector comes from ``dcs_left_ingress`` as four 64-bit beats (channels 0 to 7, 8 to 15, 16 to
 23, 24 to 31) and is held in a two-entry buffer in the lane, one for the pixel in work and one for the
-next. A point enters the result buffer (two pixels, 16 points) only when it has room, and the lane stops
-using slots while the buffer cannot take the points already in its pipeline.
+next. A point enters the result buffer only when it has room, and the lane stops using slots while the
+buffer cannot take the points already in its pipeline. The buffer holds two pixels (16 points) at
+C = 4 and four pixels (32 points) at C = 8 and above.
 
 Each pixel carries its own frame's shift from dispatch down the lanes, so a shift change between frames
 applies from the first point of the new frame even while old results are still leaving.
 
-Results leave in pixel order: lane A's pixels 4n and 4n+1, then lane B's 4n+2 and 4n+3. The two-pixel
-result buffers let either lane run a pixel pair ahead of the merge.
+Results leave in pixel order: lane A's pixels 4n and 4n+1, then lane B's 4n+2 and 4n+3, so a lane holds
+both pixels of its pair until the other lane's pair has left. At C = 4 a point takes eight cycles, and
+the other pair has left before the lane's next pixel needs room. At C = 8 and above a two-pixel buffer
+would stall both lanes a few cycles in every four pixels, so there the buffer holds four pixels and
+either lane can run a pixel pair ahead of the merge.
 
 Rows and frames
 ---------------
@@ -372,12 +378,18 @@ Timing budgets
 The clock is 1.0 GHz at the slow corner (SS, 0.63 V, 100 C) with 30 ps of setup uncertainty, 5% OCV
 derates on cells and nets and 10% on the SRAMs, whose views are typical only.
 
-A1, arbiter to the SRAM pins. The SRAM takes 50 ps of setup, 55 ps with its derate. The request
+A1, arbiter to the SRAM pins. The SRAM takes 50 ps of setup, 55 ps with the derivative's check derate.
+The request
 registers and the arbiter sit at the centre of the island, and the outer banks' pins lie about 125 um in
 x and 45 um in y away. The budget is 1,000 - 30 (uncertainty) - 55 (setup) = 915 ps for the request
 register's clock-to-output, the arbiter's grant logic (about 250 ps), the address mux and about 170 um of
 buffered wire on M4 to M7 (about 300 ps at SS), which leaves about 250 ps of margin for clock skew and
 the hold buffers on the SRAM inputs.
+
+In 1.0 and 1.1 the SRAM checks carry no derate, and the SRAM inputs have +95.8 ps of setup at SS and
++4.2 ps of hold at FF (bank 0's ``wd_in[111]``) on sign-off's parasitics (sram-r4-10, sram-r4-11).
+With 10% on the checks the hold margin there would be -0.8 ps. The derivative's layout c8-route-3 has
++53.6 ps and +10.0 ps with the derate (c8-sram-3).
 
 A2, SRAM to the capture register beside it. The read takes 218 ps (240 ps derated) and the register is
 a few microns away, so A2 has more than half the cycle spare.
@@ -470,8 +482,8 @@ Eight-channel derivative
 without scaling. It computes what release 1.1 computes, bit for bit, so its results lie in -127 to 127.
 The ports, the ten macros, the clock, the modes, the port budgets, the edges of each interface and the
 timing, layer and IR limits are release 1.0's. Its own are the channel count, the top module's name,
-the outline, the island width, the M9 strap offset and two RTL changes, in the row writer and the left
-ingress (Rows and frames).
+the outline, the island width, the M9 strap offset and three RTL changes, in the row writer and the
+left ingress (Rows and frames) and in the lanes' result buffers (Lane).
 
 Sources
 ~~~~~~~
@@ -485,6 +497,7 @@ Patch                    Change
 ======================== ==========================================================================
 ``rtl_channels``         ``CHANNELS_PER_CYCLE`` is 8
 ``rtl_left_ready``       ``lf_tready`` leaves the cycle's pop out of the buffer count
+``rtl_result_depth``     each lane's result buffer holds four pixels (Lane)
 ``rtl_staged_load``      the row writer sends the staging load, address and data from registers
 ``rtl_top_name``         the top module is ``aludra_dcs_c8``, with 1.0's ports
 ``tb_c8``                the bench instantiates ``aludra_dcs_c8`` and reads the copy's cases
@@ -509,7 +522,8 @@ a cycle, and each lane has three operand slots instead of two.
 Figure                                 Plan                  Measured
 ====================================== ===================== ==========================================
 Synthesized cells, macros included     67,402 (synth-c8)     65,303 (c8-synth-1), 64,586 with the
-                                                             staged load (c8-place-2)
+                                                             staged load (c8-place-2), 72,077 with
+                                                             four-pixel results (c8-route-3)
 Placed cells                           about 72,000          64,559, 0.90 of the plan (c8-place-1)
 Registers                              about 13,800          13,806 scan flops (c8-place-1)
 Registers behind clock gates                                 13,607 behind 130 gates (c8-place-1)
@@ -538,8 +552,10 @@ changes (c8-place-3) has 10,353 um2 of cells:
 
 We froze these numbers in flow/config_c8.mk (``DIE_AREA`` 0 0 457.110 114.480, ``CORE_AREA`` 1.080
 1.080 456.030 113.400), and from then on the script only reports the utilization that they give. The
-die is 9.3% larger than 1.0's (47,865 um2). Its area is to join the derivative's locked limits as its
-die-area goal.
+die is 9.3% larger than 1.0's (47,865 um2), and its area is the derivative's locked die-area goal.
+The netlist with four-pixel result buffers (c8-route-3) has 11,558 um2 of cells and fills 48.7% of the
+frozen core. At 46% the script sizes a die of 469.206 x 117.180 um (54,982 um2, c8-fp-4), above the
+locked goal of 52,331 um2, so the outline stays and the utilization target is missed.
 
 Floorplan
 ~~~~~~~~~
@@ -662,11 +678,11 @@ Throughput
 
 A lane reads every other cycle, so the banks see twice 1.0's read rate and the row writer finds fewer
 free bank cycles. The peak is 0.5 points a cycle and the target 0.4, unscaled. The derivative's limits
-hold the bench's channel count at 8 and its rate at 0.4 or more. The workload run of the sizing trial
-at eight channels gave 0.4907 points a cycle (runs/2026-12-22-sizing.rst). The figure of record is the
-derivative's sign-off bench run, 0.4793 points a cycle at 8 channels (signoff-c8-1, and signoff-c8-bench
-before it). Bench runs on the copy outside sign-off (Verilator, all 12 runs passing,
-runs/2026-12-24-c8-placement.rst) gave:
+hold the bench's channel count at 8 and its rate at 0.4 or more. The figure of record is the
+derivative's sign-off bench run, 0.4989 points a cycle on the workload at 8 channels (signoff-c8-4).
+The peak-rate bench (tests/peak_rate) gives 0.5000 at W = 256 with no bank conflicts and ``cor_tready``
+high (peak-rate-1), and ``make test`` holds it to at least 0.495. Bench runs on the copy outside
+sign-off gave (runs/2026-12-24-c8-placement.rst and runs/2026-12-25-c8-result-buffer.rst):
 
 =================================== ======================== ====================
 Copy                                Workload                 Peak run
@@ -674,7 +690,11 @@ Copy                                Workload                 Peak run
 without the two timing patches      0.4834 points a cycle
 with the staged load                0.4784 points a cycle
 with both                           0.4793 points a cycle    0.4840
+with both and four-pixel results    0.4989 points a cycle    0.4996
 =================================== ======================== ====================
+
+At 16 channels the workload gives 0.8165 points a cycle with four-pixel result buffers, against the
+proportional target of 0.8, and 0.7534 with two-pixel ones (c16-bench-1).
 
 Verification
 ~~~~~~~~~~~~
@@ -688,6 +708,11 @@ at consecutive edges, no gap at a frame end when the next frame's configuration 
 edges before the frame's last beat, and the wait for it when it came later, with every beat's data and
 order. ``make left-ingress-mutants`` applies each of the two mutants to a copy and passes only when the
 bench passes on the real unit and fails on both. Both targets run in ``make test``.
+
+The peak rate has a top-level bench of its own beside the locked one (tests/peak_rate, ``make
+test-c8-peak-rate``), because the locked bench's peak run accepts any rate from 0.45 to 0.5. ``make
+c8-peak-rate-unmended`` runs it on a copy with two-pixel result buffers and passes only when it fails
+there on the rate alone. Both run in ``make test``.
 
 The third survivor, ``frame_width[1]`` stuck at 0 in the row writer's last-column subtraction, is
 equivalent. The specification allows only widths that are a multiple of 4 (16 to 256), so bits 1 and 0

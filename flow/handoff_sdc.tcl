@@ -49,6 +49,7 @@ proc recorder {mode} {
     interp alias $child $command {} query $command
   }
   interp alias $child record {} record
+  interp alias $child current_design {} current_design
   foreach command {create_clock create_generated_clock set_clock_uncertainty set_propagated_clock
                    set_clock_latency set_clock_transition set_case_analysis set_false_path
                    set_multicycle_path set_max_delay set_min_delay set_clock_groups set_disable_timing

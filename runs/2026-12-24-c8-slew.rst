@@ -31,8 +31,12 @@ Cause and fix
 -------------
 
 The repair before routing aimed at the limit itself, with no margin for sign-off's extraction. The
-derivative's configuration now sets ``SLEW_MARGIN = 20``, so that repair_design aims at 256 ps in every
-stage that repairs (placement, after the tree and at global route). 1.0's configuration is unchanged.
+derivative's configuration now sets ``SLEW_MARGIN = 20``, so that repair_design aims at 256 ps. In
+c8-route-2 that margin acted at placement only: flow/pre_grt.tcl set 15% for every configuration before
+the global route's repair, and the enable-net repair in flow/pre_cts.tcl ran with none. From commit
+e003f60 the placement repair, the enable-net repair and the global route's repair all take the
+configuration's 20% (c8-route-3), and 1.0, which sets no margin, keeps none after the tree and 15% at
+global route. 1.0's configuration is unchanged.
 The ECO round (``make c8-eco``, flow/eco.tcl, as 1.0's ``make eco``) then repairs whatever remains on
 sign-off's own parasitics, as a stage of the derivative's flow.
 

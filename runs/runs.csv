@@ -114,3 +114,14 @@ ci-5,CI,,,,,,,,.ci/run on a clean clone of 4a8cdd0 with an empty HOME at 6 threa
 release-3,GDS,,,,0,0,,,make signoff NUM_CORES=8 from a clean clone of 4a8cdd0 (two streams side by side): 1.0 and 1.1 SIGNOFF PASS with lock (29 and 30 checks) and own checks pass; derivative's ECO route killed for memory beside release 1.1's ECO steps; make exit 2 after 3 h 27 min; make signoff-derivative in the same clone then gave SIGNOFF PASS for aludra_dcs_c8 (29 checks with lock) and own checks pass in 1 h 33 min; all three records equal the committed runs/signoff.csv (runs/2026-12-24-release-3.rst)
 release-3-rel,sign-off,,,,,,,,signoff run --release inside release-3's clone: aludra_dcs SIGNOFF PASS 30 (record 20 of 20); aludra_dcs_eco1 SIGNOFF PASS 31 (record 20 of 20); aludra_dcs_c8 SIGNOFF PASS 30 (record 19 of 19); lock passed in each
 ci-6,CI,,,,,,,,.ci/run on a clean clone of 1b5a904 with an empty HOME at 8 threads: pass in 15 min 20 s
+signoff-c8-bench-2,sign-off function,,,,,,,,signoff run --only lock design bench on the derivative's copy with rtl_result_depth (e003f60): 15 of 15 bench runs pass; workload 0.4989 points a cycle (0.4793 before); first result latency 32 cycles
+peak-rate-1,simulation,,,,,,,,make test-c8-peak-rate (tests/peak_rate; Yosys-elaborated copy under Icarus) at W = 256 with no bank conflicts and cor_tready high: 0.5000 points a cycle with rf_ every cycle and at 30%; W = 16 with zero offsets 0.5000
+peak-rate-unmended-1,simulation,,,,,,,,make c8-peak-rate-unmended (copy without rtl_result_depth): 0.4830 and 0.4825 points a cycle; W = 16 with zero offsets 0.4848 and 0.4839; the bench fails on the rate alone as required
+c16-bench-1,simulation,,,,,,,,scratch copies of the derivative's sources at CHANNELS_PER_CYCLE = 16 outside make; locked bench under Verilator: workload 0.8165 with rtl_result_depth and 0.7534 without; peak run 0.9446 and 0.8136; peak-rate bench 0.8881 and 0.7823 (rf_ every cycle); the same set-up at 8 channels reproduced 0.4793 and 0.4840 without the patch
+ci-7,CI,,,,,,,,.ci/run on a clean clone of e003f60 with an empty HOME at 6 threads beside a detailed route: pass in 21 min 40 s
+c8-route-3,GDS,-305.0,,-38.3,0,0,,81578,derivative from synthesis at e003f60 (four-pixel result buffers; SRAM check derate; 20% slew margin at every repair) at 8 threads; 48.7% at floorplan in the locked outline; grt no overflow; detailed route 0 violations in 63 min (36.5 GB); ECO round c8_eco on sign-off's SPEF from setup -57.7 and hold -8.4 ps; figures are signoff-c8-4's (runs/2026-12-25-c8-result-buffer.rst)
+signoff-c8-4,sign-off,-305.0,,-38.3,,,,,signoff run signoff/aludra_dcs_c8.toml --record on c8-route-3's ECO round: SIGNOFF FAIL on electrical (95 slew pins at SS; 105 at FF; 1 capacitance), slack (setup -305.0 ps at SS behind ECO hold buffer wire17921; hold -38.3 ps at FF on result-entry scan inputs) and clocks (clock-pin slew 102.6 ps at TT on 3 pins); bench 0.4989 points a cycle; record not committed
+c8-sram-3,report,,,,,,,,make c8-sram-checks on c8-route-3 (c8_eco) with sign-off's SPEF and the SRAM check derate: setup +53.6 ps at SS, hold +10.0 ps at FF
+c8-fp-4,floorplan,,,,,,,,make c8-floorplan with the outline unfrozen on the four-pixel netlist: cells 11558 um2; 46% gives a die of 469.206 x 117.180 um (54982 um2) against the locked goal of 52331 um2; the outline stays frozen
+sram-r4-10,report,,,,,,,,make sram-checks on release-4-r1's 1.0 layout (eco variant) with its sign-off SPEF: setup +95.8 ps at SS; hold +4.2 ps at FF at bank 0 wd_in[111]; with 10% on the SRAM checks +90.8 and -0.8 ps
+sram-r4-11,report,,,,,,,,make sram-checks on release-4-r1's 1.1 layout (eco1) with its sign-off SPEF: the same four figures as sram-r4-10

@@ -1,6 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set ::env(RESULTS_DIR) $::env(SRAM_RESULTS)
-load_design 6_final.odb 6_final.sdc
+load_design 6_final.odb 6_1_fill.sdc
 
 # CONSTRAINTS AND PARASITICS
 # The mode's SDC as sign-off reads it, and sign-off's own SPEF for each corner.

@@ -46,15 +46,32 @@ derivative (29), each with the lock check, and the own checks passed on all thre
 stream was killed for memory in its ECO route and was resumed by `make signoff-derivative` in the same
 clone, so make signoff did not end in one piece. Its figures equal the committed records (signoff-c8-2):
 all 95 but the RTL simulation time. `signoff run --release` inside the clone gave SIGNOFF PASS for all three, with the record equal
-(20, 20 and 19 figures). `signoff/pending` is empty.
+(20, 20 and 19 figures). The table's derivative column is that release's.
+
+The derivative at this commit is not signed off. Its lanes now hold four pixels of results each, so it
+reaches its peak of 0.5 points a cycle (0.4989 on the workload, 0.5000 on the peak-rate bench), and its
+SDC derates the SRAM setup and hold checks by 10% (runs/2026-12-25-c8-result-buffer.rst). Its layout
+from commit e003f60 (c8-route-3, [layout picture](runs/2026-12-25-c8-route-3.png)) gave SIGNOFF FAIL in
+signoff-c8-4 on slew, slack and clock-pin slew, and its own checks fail the port-register skew and the
+utilization. `signoff/pending` lists each miss with its figure. The larger netlist fills 48.7% of the
+locked outline, and 46% would need a die of 54,982 um2 against the locked goal of 52,331 um2. Release
+2.0 (commit 4a8cdd0, `views/c8`) stays the derivative to hand over.
 
 Open work and listed weaknesses:
-- Release 2.0's `make signoff` did not run in one piece (release-3): release 1.1's ECO steps ran
-  beside the derivative's ECO route, and the kernel killed the route. d8275ac puts those steps under
-  the route lock; an uninterrupted run of make signoff with it is still to do.
+- The derivative at this commit is not signed off (above and `signoff/pending`). The outline that the
+  requirements' 46% needs is larger than the locked die-area goal.
+- `make signoff` has not yet run in one piece. In release-3 the kernel killed the derivative's ECO route
+  for memory, and d8275ac put release 1.1's ECO steps under the route lock. release-4-r1 ran `make
+  signoff-release1` of 3ed1511 from a clean clone: 1.0 signed off again with the same netlist and DEF.
+- Releases 1.0 and 1.1 carry no derate on the SRAM setup and hold checks, since they keep their layout.
+  1.0 has +95.8 ps of setup at SS and +4.2 ps of hold at FF at the SRAM inputs, which 10% on the checks
+  would make +90.8 ps and -0.8 ps, at bank 0's `wd_in[111]` (sram-r4-10). 1.1's are the same
+  (sram-r4-11).
+- The locked bench's reset_random and reset_mid runs hold `rst_n` low for two cycles, under the
+  three-cycle minimum, so no run tests a minimum-length reset from a random state or in mid-traffic.
 - Some mutants survive, for the reasons that doc/plan.rst gives. Two in the derivative's left ingress
   are caught by its own unit bench, not by the locked bench.
-- The derivative's tree meets the plan's 30 ps for port registers with 1.0 ps to spare at SS after the
+- Release 2.0's derivative's tree meets the plan's 30 ps for port registers with 1.0 ps to spare at SS after the
   tree (+29.0 ps), and its TT clock-pin slew is 55.0 ps against 60 on the routed block.
 - SRAM timing and power rest on typical-only views and the specification's estimates.
 - Icarus 13 cannot read some of the RTL, so `make fourstate` simulates the Verilog that Yosys elaborates.
@@ -68,8 +85,9 @@ OpenROAD-flow-scripts in `$FLOW_HOME` with ASAP7, Yosys with slang, Verilator, I
 
 `make test` is the test command that CI runs. It covers the function checks of `signoff`, 1.1's bench, the
 flow through placement, `signoff --early` and the floorplan check, the derivative's bench and its early
-run on its synthesized netlist, and the unit bench of the derivative's left ingress with its two mutants.
-It took 15 min 43 s at 6 threads beside a detailed route (ci-5, on 4a8cdd0). The other main targets are:
+run on its synthesized netlist, the unit bench of the derivative's left ingress with its two mutants, and
+the derivative's peak-rate bench, with and without its four-pixel result buffers. It took 21 min 40 s at
+6 threads beside a detailed route (ci-7, on e003f60). The other main targets are:
 - `make signoff` rebuilds and signs off 1.0 with 1.1 beside the derivative (`make -j2`), one detailed
   route at a time, and runs the own checks, in about 3.5 hours and outside CI. Its latest run from a
   clean checkout is release-3 (runs/2026-12-24-release-3.rst).
@@ -83,7 +101,10 @@ It took 15 min 43 s at 6 threads beside a detailed route (ci-5, on 4a8cdd0). The
   its flow, `make c8-bank-paths` lists its island-to-bank paths, `make c8-ir` runs the own IR analysis
   before routing (`IR_POWER` takes a sign-off power table), and `make c8-checks`, `c8-check-floorplan`,
   `fourstate-c8` and `c8-views` run its own checks and write its views to `build/views-c8_eco`.
-- `make test-left-ingress` and `left-ingress-mutants` run the derivative's left-ingress unit bench.
+- `make test-left-ingress` and `left-ingress-mutants` run the derivative's left-ingress unit bench, and
+  `make test-c8-peak-rate` and `c8-peak-rate-unmended` its peak-rate bench.
+- `make sram-checks` and `c8-sram-checks` give the worst setup and hold slack at the SRAM inputs of the
+  ECO round's layout on sign-off's parasitics, as the SDC derates them and with 10% on the SRAM checks.
 - `make cases` regenerates `tests/cases`, and `make picture` and `pictures` redraw the pictures in `doc/`.
 
 ## Own checks
@@ -95,6 +116,7 @@ as the run records say. The block is one flat level, so no flat timing script is
 |---|---|---|
 | Floorplan and scan targets (utilization, frozen die and core, keep-outs, pin sides and the island's pin window, macro orientation, island and pin channel, an M9 pair over each queue, the derivative's edge pairs, queue M7 pairs and M8 pitch, chains, layers) | `make check-floorplan`, `make c8-check-floorplan` | the utilization target moved to 60%, the frozen die given as 440 x 110 um, the island setting 90 um for the derivative, the M9 straps over the offset queue removed, or the derivative's first-pass grid (c8-route-1), which fails the three grid checks |
 | Derivative's left ingress: `lf_tready` rate, bursts, frame ends, data and order | `make test-left-ingress`, `make left-ingress-mutants` | the two mutants that survive the locked bench |
+| Derivative's peak rate: at least 0.495 points a cycle over rows 4 to 7 at W = 256 with no bank conflicts and `cor_tready` high, every result and frame mark | `make test-c8-peak-rate`, `make c8-peak-rate-unmended` | the derivative without its four-pixel result buffers (0.4830 points a cycle, peak-rate-unmended-1), and copies with `cor_tlast` inverted, one data bit flipped or `cor_tvalid` stuck low |
 | Static IR drop before routing, against sign-off's power table or an activity estimate | `make c8-ir` (scripts/ir_placed.tcl) | the first pass's grid, 2.17% against the 2% limit (ir-corr-1) |
 | Four-state reset simulation in Icarus, with no output unknown after reset | `make fourstate` | a copy with `ofs_tready` undriven |
 | Clock skew and insertion delay, port registers within 30 ps of the mean at SS, TT and FF, clock-pin slew within 60 ps at TT | `make check-clock`, with `CLOCK_STAGE=grt` on the global route | the stock tree (+61.7 ps), or final-c4-16 with sign-off's TT parasitics (172.6 ps, 326 pins over 60) |
