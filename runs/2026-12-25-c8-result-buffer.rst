@@ -104,8 +104,11 @@ ECO round                      on sign-off's SPEF: setup -57.7 ps, hold -8.4 ps,
                                rerouted; 0 router violations
 ============================== ===========================================================================
 
-signoff-c8-4 (SIGNOFF FAIL) passed the bench (0.4989 points a cycle), coverage, equivalence, LVS,
-routing, IR, power and the constraint checks, and failed three::
+signoff-c8-4 (SIGNOFF FAIL, 26 checks passed) passed the bench (0.4989 points a cycle), coverage,
+mutants, equivalence, gate-level simulation, DRC, LVS, routing, IR, power and the constraint checks.
+Against signoff-c8-2 the sign-off's own figures moved from 64,892 to 72,067 synthesized cells, from
+11,338 to 13,013 um2 of cells, from 681.0 to 768.8 mm of wire and from 88.4 to 93.2 mW on the
+workload. It failed three checks::
 
     FAIL  electrical   1 of 13 items passed
         fail slew/func/SS: 95 pins over; worst u_left_ingress.buffer_count[1]$_SDFF_PP0_/D 0.854 ns (at most 0.32), wire17921/Y 0.8409 ns (at most 0.32)
