@@ -127,9 +127,15 @@ We read the database (c8_eco) for the causes:
   drive 75 to 98 of these pins each (``place13694``, ``load_slew14226``, ``load_slew14224``, in boxes
   of about 8 x 8 um). The repairs before routing aimed at 256 ps on their estimates, and the ECO
   round, which repairs on the incremental global route, found only 3 slew violations where sign-off's
-  SPEF had 113. The input of ``load_slew14224`` is over the limit as well, so the slow transition
-  starts further up the test-enable tree from the ``scan_en`` port, which we did not trace, and we did
-  not read the routed wire of these nets.
+  SPEF had 113. An OpenSTA session on c8_eco with sign-off's FF SPEF (flow mode, where ``scan_en`` is
+  free; se-trace-1) traced the worst pin from the ``scan_en`` port: the transition is 20.3 ps at the
+  output of ``load_slew14226`` (BUFx24, 97 pins, 84.7 fF), and the net's routed wire adds 143.0 ps of
+  delay and brings it to 429.6 ps at ``u_lane_a.g_result_entry[24].u_entry_gate.u_icg_14/SE``. The
+  misses are therefore in the wire of large test-enable nets, not in their drivers::
+
+        74   82.2   17.3   48.3 1010.8 v place13694/Y (BUFx24_ASAP7_75t_R)
+        97   84.7   20.3  107.1 1117.9 v load_slew14226/Y (BUFx24_ASAP7_75t_R)
+                   429.6  143.0 1261.0 v u_lane_a.g_result_entry[24].u_entry_gate.u_icg_14/SE (ICGx3_ASAP7_75t_L)
 - The worst slew, setup and capacitance misses share one net. The ECO round's hold repair put an HB1
   hold buffer (``wire17921``) on ``u_left_ingress.buffer_count[1]``'s feedback, and legalization
   placed it at (38.65, 6.95) um, where it drives 36.0 fF.
@@ -155,3 +161,8 @@ No second layout with a fix ran in this record. A second ECO round on signoff-c8
 violations on that SPEF, but its repair on the incremental global route found only 4 slew violations
 (3 buffers), then repaired 6 setup endpoints and 86 hold endpoints. An ECO round that repairs on its
 own estimate therefore cannot reach the test-enable misses.
+
+The next layout needs, at least: a fanout limit on the derivative's test-enable nets before routing,
+so that no net carries about 100 pins through routed wire; hold buffers that legalization cannot move
+far from their loads in the ECO round; and an outline decision, since 46% and the locked die area
+cannot both hold with four-pixel result buffers.

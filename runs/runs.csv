@@ -125,3 +125,4 @@ c8-sram-3,report,,,,,,,,make c8-sram-checks on c8-route-3 (c8_eco) with sign-off
 c8-fp-4,floorplan,,,,,,,,make c8-floorplan with the outline unfrozen on the four-pixel netlist: cells 11558 um2; 46% gives a die of 469.206 x 117.180 um (54982 um2) against the locked goal of 52331 um2; the outline stays frozen
 sram-r4-10,report,,,,,,,,make sram-checks on release-4-r1's 1.0 layout (eco variant) with its sign-off SPEF: setup +95.8 ps at SS; hold +4.2 ps at FF at bank 0 wd_in[111]; with 10% on the SRAM checks +90.8 and -0.8 ps
 sram-r4-11,report,,,,,,,,make sram-checks on release-4-r1's 1.1 layout (eco1) with its sign-off SPEF: the same four figures as sram-r4-10
+se-trace-1,report,,,,,,,,OpenSTA on c8-route-3's c8_eco with sign-off's FF SPEF in flow mode: scan_en to u_lane_a.g_result_entry[24].u_entry_gate.u_icg_14/SE; load_slew14226 (BUFx24; 97 pins; 84.7 fF) drives 20.3 ps and the routed wire adds 143.0 ps to 429.6 ps at the pin
