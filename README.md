@@ -62,7 +62,8 @@ Open work and listed weaknesses:
   requirements' 46% needs is larger than the locked die-area goal.
 - `make signoff` has not yet run in one piece. In release-3 the kernel killed the derivative's ECO route
   for memory, and d8275ac put release 1.1's ECO steps under the route lock. release-4-r1 ran `make
-  signoff-release1` of 3ed1511 from a clean clone: 1.0 signed off again with the same netlist and DEF.
+  signoff-release1` of 3ed1511 from a clean clone in one piece: 1.0 and 1.1 signed off again with
+  records equal to the committed ones, and 1.0's netlist and DEF hash as release-2's.
 - Releases 1.0 and 1.1 carry no derate on the SRAM setup and hold checks, since they keep their layout.
   1.0 has +95.8 ps of setup at SS and +4.2 ps of hold at FF at the SRAM inputs, which 10% on the checks
   would make +90.8 ps and -0.8 ps, at bank 0's `wd_in[111]` (sram-r4-10). 1.1's are the same
