@@ -122,7 +122,7 @@ workload. It failed three checks::
 
 We read the database (c8_eco) for the causes:
 
-- 103 of the 106 slew misses at FF are the test-enable pins of the result entries' gate copies
+- 103 of the 106 pins in sign-off's FF slew report are the test-enable pins of the result entries' gate copies
   (``u_entry_gate.u_icg_N/SE``), 52 in lane a and 51 in lane b. BUFx24 buffers from placement repair
   drive 75 to 98 of these pins each (``place13694``, ``load_slew14226``, ``load_slew14224``, in boxes
   of about 8 x 8 um). The repairs before routing aimed at 256 ps on their estimates, and the ECO
