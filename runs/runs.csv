@@ -128,3 +128,4 @@ sram-r4-11,report,,,,,,,,make sram-checks on release-4-r1's 1.1 layout (eco1) wi
 se-trace-1,report,,,,,,,,OpenSTA on c8-route-3's c8_eco with sign-off's FF SPEF in flow mode: scan_en to u_lane_a.g_result_entry[24].u_entry_gate.u_icg_14/SE; load_slew14226 (BUFx24; 97 pins; 84.7 fF) drives 20.3 ps and the routed wire adds 143.0 ps to 429.6 ps at the pin
 release-4-r1,sign-off,,,,,,,,make signoff-release1 NUM_CORES=8 from a clean clone of 3ed1511 with an empty HOME (route lock shared with the derivative's run c8-route-3): 1.0 SIGNOFF PASS (29 checks) and 1.1 SIGNOFF PASS (30) and the own checks of both pass; 1.0 netlist and DEF hash as release-2's; both records equal the committed runs/signoff.csv; 08:51 to 13:02
 c8-eco2-3,ECO,,,,,,,,second ECO round on c8-route-3's c8_eco with signoff-c8-4's SPEF (variant c8_eco2): read setup -305.0 ps; hold -38.3 ps; 115 slew and 1 capacitance violations; its repair on the incremental global route found 4 slew violations and repaired 6 setup and 86 hold endpoints
+ci-8,CI,,,,,,,,.ci/run on a clean clone of c95273e with an empty HOME at 6 threads beside a detailed route: pass in 17 min 35 s

@@ -87,8 +87,8 @@ OpenROAD-flow-scripts in `$FLOW_HOME` with ASAP7, Yosys with slang, Verilator, I
 `make test` is the test command that CI runs. It covers the function checks of `signoff`, 1.1's bench, the
 flow through placement, `signoff --early` and the floorplan check, the derivative's bench and its early
 run on its synthesized netlist, the unit bench of the derivative's left ingress with its two mutants, and
-the derivative's peak-rate bench, with and without its four-pixel result buffers. It took 21 min 40 s at
-6 threads beside a detailed route (ci-7, on e003f60). The other main targets are:
+the derivative's peak-rate bench, with and without its four-pixel result buffers. It took 17 min 35 s at
+6 threads beside a detailed route (ci-8, on c95273e). The other main targets are:
 - `make signoff` rebuilds and signs off 1.0 with 1.1 beside the derivative (`make -j2`), one detailed
   route at a time, and runs the own checks, in about 3.5 hours and outside CI. Its latest run from a
   clean checkout is release-3 (runs/2026-12-24-release-3.rst).
