@@ -159,8 +159,21 @@ What was not done
 No second layout with a fix ran in this record. A second ECO round on signoff-c8-4's parasitics
 (variant ``c8_eco2``, c8-eco2-3) read setup -305.0 ps, hold -38.3 ps and 115 slew and 1 capacitance
 violations on that SPEF, but its repair on the incremental global route found only 4 slew violations
-(3 buffers), then repaired 6 setup endpoints and 86 hold endpoints. An ECO round that repairs on its
-own estimate therefore cannot reach the test-enable misses.
+(3 buffers), then repaired 6 setup endpoints and 86 hold endpoints. It routed with 0 violations.
+Sign-off's timing and electrical checks on it (``--only parasitics,slack,electrical,clocks``,
+signoff-c8-eco2) met hold (+8.9 ps) and capacitance, but left the test-enable slews (85 pins at SS,
+103 at FF, worst 0.430 ns), the three clock pins (102.6 ps at TT) and setup at -224.4 ps on
+``u_left_ingress.buffer_count[1]``. That path (bc-trace-1, SS) leaves the left ingress through eight
+buffers and twelve gates and comes back through two HB1 hold buffers from the ECO rounds, each on about
+13 to 15 fF of wire::
+
+         1    4.0   35.3   49.2 1205.3 ^ wire17921/Y (BUFx2_ASAP7_75t_R)
+         1   12.4  231.6  119.9 1325.2 ^ wire18059/Y (HB1xp67_ASAP7_75t_L)
+         1   14.6  336.4  217.8 1543.0 ^ wire18058/Y (HB1xp67_ASAP7_75t_R)
+                   337.4   11.2 1554.2 ^ u_left_ingress.buffer_count[1]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L)
+
+An ECO round that repairs on its own estimate therefore reaches neither the test-enable misses nor
+hold buffers that legalization has moved onto long wire.
 
 The next layout needs, at least: a fanout limit on the derivative's test-enable nets before routing,
 so that no net carries about 100 pins through routed wire; hold buffers that legalization cannot move

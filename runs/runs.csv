@@ -129,3 +129,5 @@ se-trace-1,report,,,,,,,,OpenSTA on c8-route-3's c8_eco with sign-off's FF SPEF 
 release-4-r1,sign-off,,,,,,,,make signoff-release1 NUM_CORES=8 from a clean clone of 3ed1511 with an empty HOME (route lock shared with the derivative's run c8-route-3): 1.0 SIGNOFF PASS (29 checks) and 1.1 SIGNOFF PASS (30) and the own checks of both pass; 1.0 netlist and DEF hash as release-2's; both records equal the committed runs/signoff.csv; 08:51 to 13:02
 c8-eco2-3,ECO,,,,,,,,second ECO round on c8-route-3's c8_eco with signoff-c8-4's SPEF (variant c8_eco2): read setup -305.0 ps; hold -38.3 ps; 115 slew and 1 capacitance violations; its repair on the incremental global route found 4 slew violations and repaired 6 setup and 86 hold endpoints
 ci-8,CI,,,,,,,,.ci/run on a clean clone of c95273e with an empty HOME at 6 threads beside a detailed route: pass in 17 min 35 s
+signoff-c8-eco2,sign-off,-224.4,,8.9,,,,,signoff run --only parasitics slack electrical clocks on c8-eco2-3 (routed with 0 violations): hold and capacitance met; setup -224.4 ps at SS on u_left_ingress.buffer_count[1] through two ECO HB1 hold buffers on long wire; test-enable slews 85 pins at SS and 103 at FF (0.430 ns); clock-pin slew 102.6 ps at TT on 3 pins
+bc-trace-1,report,,,,,,,,OpenSTA on c8-eco2-3 with signoff-c8-eco2's SS SPEF: u_left_ingress.buffer_count[1] feedback through eight buffers and twelve gates and two HB1 hold buffers (231.6 and 336.4 ps slew on 12.4 and 14.6 fF)
