@@ -373,7 +373,8 @@ Take 1.1 where four channels a cycle serve, since it clamps the correlations to 
 derivative where the product needs more than 0.25 points a cycle at eight channels; its results are
 1.1's. Release 2.0 (commit 4a8cdd0) hands it over: release-3 built and signed off all three
 configurations from a clean checkout (runs/2026-12-24-release-3.rst), with the derivative's stream
-resumed once after it was killed for memory. Take its views from ``views/c8``.
+resumed once after it was killed for memory. Take its views from ``views/c8`` at that commit. The
+derivative with four-pixel result buffers, from commit e003f60, is not yet signed off.
 
 Reset, streams and frames
 -------------------------

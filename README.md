@@ -39,8 +39,8 @@ Its figures come from release-2, one `make signoff` from a clean checkout that g
 `signoff run --release` passes for both (signoff-baserel, signoff-eco1r), `signoff/pending` is empty and
 both dies lie inside the frozen outline. The table names the run of every other figure.
 
-The eight-channel derivative `aludra_dcs_c8` is signed off, and release 2.0, commit 4a8cdd0, hands it over
-with 1.0 and 1.1. Its figures come from release-3, `make signoff` from a clean checkout of 4a8cdd0
+Release 2.0, commit 4a8cdd0, hands over the signed-off eight-channel derivative `aludra_dcs_c8` with 1.0
+and 1.1. Its figures come from release-3, `make signoff` from a clean checkout of 4a8cdd0
 (runs/2026-12-24-release-3.rst). That run gave SIGNOFF PASS for 1.0 (29 checks), 1.1 (30) and the
 derivative (29), each with the lock check, and the own checks passed on all three. The derivative's
 stream was killed for memory in its ECO route and was resumed by `make signoff-derivative` in the same
