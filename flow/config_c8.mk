@@ -45,3 +45,4 @@ export CTS_ARGS = -repair_clock_nets -no_obstruction_aware -buf_list $(CTS_BUF_L
 # (signoff-c8-1). The slew repairs at placement, of the enable nets after the tree and at global
 # route aim 20% under the limit. The ECO round repairs to the limit on sign-off's parasitics.
 export SLEW_MARGIN = 20
+export REPAIR_MAX_FANOUT = 24

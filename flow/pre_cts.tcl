@@ -219,8 +219,14 @@ if {[info exists ::env(CTS_LOAD_MIN)]} {
 }
 
 # ENABLE NETS
-# The copies load each enable and test enable with more pins and longer wire.
+# The copies load each enable and test enable with more pins and longer wire. Where the
+# configuration sets a fanout limit, the repair also splits every net above it: in c8-route-3 a
+# test-enable net of 97 gate copies met the slew aim on the placement estimate and reached 430 ps
+# through its routed wire.
 estimate_parasitics -placement
+if {[env_var_exists_and_non_empty REPAIR_MAX_FANOUT]} {
+  set_max_fanout $::env(REPAIR_MAX_FANOUT) [current_design]
+}
 if {[env_var_exists_and_non_empty SLEW_MARGIN]} {
   repair_design -slew_margin $::env(SLEW_MARGIN)
 } else {

@@ -179,3 +179,11 @@ The next layout needs, at least: a fanout limit on the derivative's test-enable 
 so that no net carries about 100 pins through routed wire; hold buffers that legalization cannot move
 far from their loads in the ECO round; and an outline decision, since 46% and the locked die area
 cannot both hold with four-pixel result buffers.
+
+The first of these is in the flow now. flow/config_c8.mk sets ``REPAIR_MAX_FANOUT = 24``, and
+flow/pre_cts.tcl sets that limit before the enable-net repair, so the limit also stands in the later
+stages' SDC. c8-cts-4 ran the derivative to the tree with it: the repair found 928 fanout violations
+and inserted 2,383 buffers in 1,018 nets (+0.8% area, 388 buffers without the limit), and the 325
+test-enable nets of the gates carry at most 24 loads each. After the tree's repair setup was +8.7 ps
+and hold -3.5 ps before the global route's repair, as c8-route-3's +7.8 and -3.5 ps. It has not been
+routed.

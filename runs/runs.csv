@@ -131,3 +131,4 @@ c8-eco2-3,ECO,,,,,,,,second ECO round on c8-route-3's c8_eco with signoff-c8-4's
 ci-8,CI,,,,,,,,.ci/run on a clean clone of c95273e with an empty HOME at 6 threads beside a detailed route: pass in 17 min 35 s
 signoff-c8-eco2,sign-off,-224.4,,8.9,,,,,signoff run --only parasitics slack electrical clocks on c8-eco2-3 (routed with 0 violations): hold and capacitance met; setup -224.4 ps at SS on u_left_ingress.buffer_count[1] through two ECO HB1 hold buffers on long wire; test-enable slews 85 pins at SS and 103 at FF (0.430 ns); clock-pin slew 102.6 ps at TT on 3 pins
 bc-trace-1,report,,,,,,,,OpenSTA on c8-eco2-3 with signoff-c8-eco2's SS SPEF: u_left_ingress.buffer_count[1] feedback through eight buffers and twelve gates and two HB1 hold buffers (231.6 and 336.4 ps slew on 12.4 and 14.6 fF)
+c8-cts-4,CTS,8.7,,-3.5,,,,,derivative to the tree with REPAIR_MAX_FANOUT = 24 at the enable-net repair: 928 fanout violations; 2383 buffers in 1018 nets (+0.8% area); 325 test-enable nets of the gates with at most 24 loads; not routed

@@ -54,8 +54,10 @@ SDC derates the SRAM setup and hold checks by 10% (runs/2026-12-25-c8-result-buf
 from commit e003f60 (c8-route-3, [layout picture](runs/2026-12-25-c8-route-3.png)) gave SIGNOFF FAIL in
 signoff-c8-4 on slew, slack and clock-pin slew, and its own checks fail the port-register skew and the
 utilization. `signoff/pending` lists each miss with its figure. The larger netlist fills 48.7% of the
-locked outline, and 46% would need a die of 54,982 um2 against the locked goal of 52,331 um2. Release
-2.0 (commit 4a8cdd0, `views/c8`) stays the derivative to hand over.
+locked outline, and 46% would need a die of 54,982 um2 against the locked goal of 52,331 um2. The flow
+at this commit also limits the fanout to 24 before the tree, for the test-enable nets whose routed wire
+caused most slew misses, and has run with it only to the tree (c8-cts-4). Release 2.0 (commit 4a8cdd0,
+`views/c8`) stays the derivative to hand over.
 
 Open work and listed weaknesses:
 - The derivative at this commit is not signed off (above and `signoff/pending`). The outline that the
