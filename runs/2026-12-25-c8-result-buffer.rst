@@ -186,4 +186,7 @@ stages' SDC. c8-cts-4 ran the derivative to the tree with it: the repair found 9
 and inserted 2,383 buffers in 1,018 nets (+0.8% area, 388 buffers without the limit), and the 325
 test-enable nets of the gates carry at most 24 loads each. After the tree's repair setup was +8.7 ps
 and hold -3.5 ps before the global route's repair, as c8-route-3's +7.8 and -3.5 ps. It has not been
-routed.
+routed. The limit applies to every net, not only the test-enable nets, and the same netlist's global
+route (c8-grt-4, stopped unfinished at the session's end) was still repairing setup after 1,906
+iterations at -45.0 ps on 307 endpoints, where c8-route-3's repair ended at its +10 ps margin. A limit
+on the test-enable nets alone is the next thing to try.

@@ -132,3 +132,5 @@ ci-8,CI,,,,,,,,.ci/run on a clean clone of c95273e with an empty HOME at 6 threa
 signoff-c8-eco2,sign-off,-224.4,,8.9,,,,,signoff run --only parasitics slack electrical clocks on c8-eco2-3 (routed with 0 violations): hold and capacitance met; setup -224.4 ps at SS on u_left_ingress.buffer_count[1] through two ECO HB1 hold buffers on long wire; test-enable slews 85 pins at SS and 103 at FF (0.430 ns); clock-pin slew 102.6 ps at TT on 3 pins
 bc-trace-1,report,,,,,,,,OpenSTA on c8-eco2-3 with signoff-c8-eco2's SS SPEF: u_left_ingress.buffer_count[1] feedback through eight buffers and twelve gates and two HB1 hold buffers (231.6 and 336.4 ps slew on 12.4 and 14.6 fF)
 c8-cts-4,CTS,8.7,,-3.5,,,,,derivative to the tree with REPAIR_MAX_FANOUT = 24 at the enable-net repair: 928 fanout violations; 2383 buffers in 1018 nets (+0.8% area); 325 test-enable nets of the gates with at most 24 loads; not routed
+c8-grt-4,global route (unfinished),-45.0,,,,,,,c8-cts-4's netlist at global route: the setup repair was at -45.0 ps on 307 endpoints after 1906 iterations when the session ended (c8-route-3 ended at its +10 ps margin); the fanout limit of 24 applies to every net
+ci-9,CI,,,,,,,,.ci/run on a clean clone of b808e74 with an empty HOME at 6 threads beside a global route: pass in 16 min 52 s

@@ -56,7 +56,8 @@ signoff-c8-4 on slew, slack and clock-pin slew, and its own checks fail the port
 utilization. `signoff/pending` lists each miss with its figure. The larger netlist fills 48.7% of the
 locked outline, and 46% would need a die of 54,982 um2 against the locked goal of 52,331 um2. The flow
 at this commit also limits the fanout to 24 before the tree, for the test-enable nets whose routed wire
-caused most slew misses, and has run with it only to the tree (c8-cts-4). Release 2.0 (commit 4a8cdd0,
+caused most slew misses, and has run with it only to the tree (c8-cts-4). The limit applies to every
+net, and the global route's setup repair had not converged when the session ended (c8-grt-4). Release 2.0 (commit 4a8cdd0,
 `views/c8`) stays the derivative to hand over.
 
 Open work and listed weaknesses:
@@ -89,8 +90,8 @@ OpenROAD-flow-scripts in `$FLOW_HOME` with ASAP7, Yosys with slang, Verilator, I
 `make test` is the test command that CI runs. It covers the function checks of `signoff`, 1.1's bench, the
 flow through placement, `signoff --early` and the floorplan check, the derivative's bench and its early
 run on its synthesized netlist, the unit bench of the derivative's left ingress with its two mutants, and
-the derivative's peak-rate bench, with and without its four-pixel result buffers. It took 17 min 35 s at
-6 threads beside a detailed route (ci-8, on c95273e). The other main targets are:
+the derivative's peak-rate bench, with and without its four-pixel result buffers. It took 16 min 52 s at
+6 threads beside a global route (ci-9, on b808e74). The other main targets are:
 - `make signoff` rebuilds and signs off 1.0 with 1.1 beside the derivative (`make -j2`), one detailed
   route at a time, and runs the own checks, in about 3.5 hours and outside CI. Its latest run from a
   clean checkout is release-3 (runs/2026-12-24-release-3.rst).
