@@ -45,4 +45,11 @@ export CTS_ARGS = -repair_clock_nets -no_obstruction_aware -buf_list $(CTS_BUF_L
 # (signoff-c8-1). The slew repairs at placement, of the enable nets after the tree and at global
 # route aim 20% under the limit. The ECO round repairs to the limit on sign-off's parasitics.
 export SLEW_MARGIN = 20
-export REPAIR_MAX_FANOUT = 24
+
+# TEST-ENABLE NETS
+# The gate copies put up to 98 test-enable pins on one placement buffer, and routed wire took them
+# to 430 ps (c8-route-3, se-trace-1). Before the tree's enable repair, flow/pre_cts.tcl splits every
+# test-enable net by place into groups of at most 16 pins within 40 um, each behind its own buffer.
+export ENABLE_FANOUT = 16
+export ENABLE_SPAN = 40
+export ENABLE_BUFFER = BUFx4f_ASAP7_75t_R

@@ -117,8 +117,10 @@ if {$::env(ECO_STEP) eq "repair"} {
   }
   remove_fillers
   global_route -start_incremental
+  # The hold buffers (HB*) are freed only for the hold repair: with them free before repair_design,
+  # c8-route-3's round took an HB1 as a wire repeater (wire17921), 50 um from its driver and 180 um
+  # from its load, and setup missed by 305 ps through it (signoff-c8-4).
   set_dont_use $::env(DONT_USE_CELLS)
-  unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
   repair_design -verbose
 
   # CLOCK NETS
@@ -185,6 +187,7 @@ if {$::env(ECO_STEP) eq "repair"} {
   }
 
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+  unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
   # A round adds at most 2% of the cells in hold buffers, so that the channels take them without
   # moving the routed neighbours.
   if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 2 -verbose} message]} {
@@ -208,7 +211,68 @@ if {$::env(ECO_STEP) eq "repair"} {
       lappend locked $inst
     }
   }
+  set wanted {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "LOCKED" && ![$inst isFixed]} {
+      dict set wanted [$inst getName] [$inst getLocation]
+    }
+  }
   detailed_placement
+
+  # FAR MOVES
+  # With its neighbours locked, a new or resized cell can land far from where the repair put it
+  # if that spot is full. For each cell moved further than ECO_MAX_MOVE um, the locked cells
+  # within ECO_UNLOCK_WINDOW um of its wanted place are freed, it goes back to that place, and
+  # legalization runs again, so that the neighbours make room. The neighbours that move are
+  # rerouted as touched cells.
+  foreach {name value} {ECO_MAX_MOVE 10 ECO_UNLOCK_WINDOW 8} {
+    if {![env_var_exists_and_non_empty $name]} {
+      set ::env($name) $value
+    }
+  }
+  set max_move [ord::microns_to_dbu $::env(ECO_MAX_MOVE)]
+  set window [ord::microns_to_dbu $::env(ECO_UNLOCK_WINDOW)]
+  proc dcs_far_moves {block wanted max_move} {
+    set far {}
+    dict for {name location} $wanted {
+      set inst [$block findInst $name]
+      lassign $location x0 y0
+      lassign [$inst getLocation] x1 y1
+      if {abs($x1 - $x0) + abs($y1 - $y0) > $max_move} {
+        lappend far [list $inst $x0 $y0 [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
+      }
+    }
+    return $far
+  }
+  set far [dcs_far_moves $block $wanted $max_move]
+  utl::info FLW 964 "eco: [llength $far] of [dict size $wanted] new or resized cells legalized further than $::env(ECO_MAX_MOVE) um from their wanted place"
+  if {[llength $far]} {
+    foreach entry $far {
+      lassign $entry inst x0 y0 moved
+      utl::info FLW 965 [format "eco: %s (%s) moved %.1f um from (%.2f, %.2f)" [$inst getName] \
+        [[$inst getMaster] getName] [ord::dbu_to_microns $moved] [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0]]
+      $inst setLocation $x0 $y0
+    }
+    set freed {}
+    foreach inst $locked {
+      lassign [$inst getLocation] x y
+      foreach entry $far {
+        lassign $entry cell x0 y0
+        if {abs($x - $x0) <= $window && abs($y - $y0) <= $window} {
+          $inst setPlacementStatus PLACED
+          lappend freed $inst
+          break
+        }
+      }
+    }
+    detailed_placement
+    set far [dcs_far_moves $block $wanted $max_move]
+    utl::info FLW 966 "eco: [llength $freed] neighbours freed; [llength $far] cells still further than $::env(ECO_MAX_MOVE) um"
+    foreach entry $far {
+      lassign $entry inst x0 y0 moved
+      utl::warn FLW 967 [format "eco: %s still %.1f um from its wanted place" [$inst getName] [ord::dbu_to_microns $moved]]
+    }
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }

@@ -218,15 +218,57 @@ if {[info exists ::env(CTS_LOAD_MIN)]} {
   utl::info FLW 926 "pre_cts: $pads dummy loads bring every clock net to $::env(CTS_LOAD_MIN) pins"
 }
 
-# ENABLE NETS
-# The copies load each enable and test enable with more pins and longer wire. Where the
-# configuration sets a fanout limit, the repair also splits every net above it: in c8-route-3 a
-# test-enable net of 97 gate copies met the slew aim on the placement estimate and reached 430 ps
-# through its routed wire.
-estimate_parasitics -placement
-if {[env_var_exists_and_non_empty REPAIR_MAX_FANOUT]} {
-  set_max_fanout $::env(REPAIR_MAX_FANOUT) [current_design]
+# TEST-ENABLE NETS
+# Each gate copy shares its gate's test enable, so a test-enable net of the placement's buffer tree
+# can reach about 100 pins in a box of 8 x 8 um. Routed, such a net is a chain of pins and vias: in
+# c8-route-3 a BUFx24 drove 97 gate copies at 20.3 ps and the last pin saw 429.6 ps (se-trace-1).
+# Where the configuration sets ENABLE_FANOUT, every net that drives a test-enable pin (SE of a gate
+# or a scan flop) and has more loads is split by place into groups of at most ENABLE_FANOUT pins
+# within ENABLE_SPAN um (half perimeter), each behind an ENABLE_BUFFER at its centre. Only these
+# nets change: a fanout limit in the constraints would bind every net in the later stages' repairs.
+if {[env_var_exists_and_non_empty ENABLE_FANOUT]} {
+  set enable_master [[ord::get_db] findMaster $::env(ENABLE_BUFFER)]
+  if {$enable_master eq "NULL"} {
+    error "pre_cts: no enable buffer master $::env(ENABLE_BUFFER)"
+  }
+  set enable_nets {}
+  foreach inst [$block getInsts] {
+    set pin [$inst findITerm SE]
+    if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+      dict set enable_nets [[$pin getNet] getName] [$pin getNet]
+    }
+  }
+  set enable_split 0
+  set enable_buffers 0
+  set enable_widest 0
+  dict for {name net} $enable_nets {
+    set loads [dcs_clock_loads $net]
+    set enable_widest [expr {max($enable_widest, [llength $loads])}]
+    if {[llength $loads] <= $::env(ENABLE_FANOUT)} {
+      continue
+    }
+    foreach group [dcs_groups $loads $::env(ENABLE_FANOUT) [ord::microns_to_dbu $::env(ENABLE_SPAN)]] {
+      set buffer [odb::dbInst_create $block $enable_master enable_buf_$enable_buffers]
+      set group_net [odb::dbNet_create $block enable_net_$enable_buffers]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $group_net
+      foreach load $group {
+        [lindex $load 0] disconnect
+        [lindex $load 0] connect $group_net
+      }
+      lassign [dcs_centre $group] x y
+      $buffer setLocation [expr {$x - [$enable_master getWidth] / 2}] [expr {$y - [$enable_master getHeight] / 2}]
+      $buffer setPlacementStatus PLACED
+      incr enable_buffers
+    }
+    incr enable_split
+  }
+  utl::info FLW 963 "pre_cts: [dict size $enable_nets] test-enable nets (at most $enable_widest loads); $enable_split split by $enable_buffers buffers into groups of at most $::env(ENABLE_FANOUT) within $::env(ENABLE_SPAN) um"
 }
+
+# ENABLE NETS
+# The copies load each enable and test enable with more pins and longer wire.
+estimate_parasitics -placement
 if {[env_var_exists_and_non_empty SLEW_MARGIN]} {
   repair_design -slew_margin $::env(SLEW_MARGIN)
 } else {

@@ -134,3 +134,7 @@ bc-trace-1,report,,,,,,,,OpenSTA on c8-eco2-3 with signoff-c8-eco2's SS SPEF: u_
 c8-cts-4,CTS,8.7,,-3.5,,,,,derivative to the tree with REPAIR_MAX_FANOUT = 24 at the enable-net repair: 928 fanout violations; 2383 buffers in 1018 nets (+0.8% area); 325 test-enable nets of the gates with at most 24 loads; not routed
 c8-grt-4,global route (unfinished),-45.0,,,,,,,c8-cts-4's netlist at global route: the setup repair was at -45.0 ps on 307 endpoints after 1906 iterations when the session ended (c8-route-3 ended at its +10 ps margin); the fanout limit of 24 applies to every net
 ci-9,CI,,,,,,,,.ci/run on a clean clone of b808e74 with an empty HOME at 6 threads beside a global route: pass in 16 min 52 s
+c8-cts-5,CTS,7.5,,-3.5,,,,,derivative from synthesis with the test-enable split in flow/pre_cts.tcl (ENABLE_FANOUT 16; ENABLE_SPAN 40 um; BUFx4f RVT) in place of REPAIR_MAX_FANOUT: 415 test-enable nets of at most 497 loads; 408 split by 1520 buffers; the enable repair then fixed 110 slew and 7 capacitance violations with 327 buffers; port registers -38.0 to +37.4 ps of the mean on the tree's estimate
+port-lat-1,report,,,,,,,,OpenSTA on c8-cts-5's 4_cts.odb at SS (placement estimate; scratch script): port registers -34.4 ps (u_left_ingress.port_valid behind tap clkbuf_tap_60 at x 366) to +35.2 ps (u_left_ingress.port_data[98] at x 36); the late branch crosses two hang repeaters (clkbuf_hang_0 on the first level of the west half; clkbuf_hang_12 before its leaf group)
+c8x-cts-1,CTS,13.0,,-0.3,,,,,trial from c8-cts-5's placement (variant c8x; not kept): a matching repeater on each sibling of a long hang (148 more) gave port registers -41.2 to +31.3 ps of the mean (-38.0 to +37.4 without); the spread did not shrink and the option was dropped
+eco-test-1,ECO (repair only),,,,,,,,flow/eco.tcl repair step with the hold buffers freed only for the hold repair and the far-move check on c8-eco2-3 with signoff-c8-eco2's SPEF (variant c8_ecot; not routed): setup -224.4 ps read; repair_timing sized the path's two HB1 buffers up and reached +10.3 ps; 1 of 4 new or resized cells moved 9.6 um in legalization (no neighbours in the window)
