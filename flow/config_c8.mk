@@ -30,13 +30,17 @@ export FLOORPLAN_M8_PITCH = 8.1
 # columns and towards the dense middle, and leaves at the die's ends hung on up to 102 um of wire
 # (+57.3 ps at the offset ingress's port registers in c8-route-1). Here the tree is built on
 # compact leaf groups of six gates or taps, every clock net is padded to six pins, branch points
-# may sit over macros until legalized, and a buffer hung further than 50 um gets a repeater.
+# may sit over macros until legalized, and a buffer hung further than 100 um gets a repeater.
+# With a limit of 50 um, a repeater on the first level of the west half and another before a leaf
+# group put the left ingress's data registers at the west end +35.2 ps from the mean at SS
+# (c8-cts-5, port-lat-1): each repeater is a stage of about 18 to 25 ps, more than the wire delay
+# it saves on hangs of 50 to 100 um. At 100 um the port registers lie within 28.1 ps (c8x-cts-3).
 export CTS_LEAF_FANOUT = 6
 export CTS_LEAF_SPAN = 30
 export CTS_LEAF_MASTER = $(CTS_BUF_LIST)
 export CTS_LOAD_MIN = 6
 export CTS_LOAD_MASTER = INVx1_ASAP7_75t_L
-export CTS_HANG_LIMIT = 50
+export CTS_HANG_LIMIT = 100
 export CTS_HANG_AT = 10
 export CTS_ARGS = -repair_clock_nets -no_obstruction_aware -buf_list $(CTS_BUF_LIST) -clk_nets clk
 
