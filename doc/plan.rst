@@ -671,7 +671,24 @@ branch buffers may be placed over a macro and are then legalized beside it, and 
 hangs more than 50 um from its driver gets a repeater 10 um from the driver. After the tree of
 c8-route-2 the port registers lie within +29.0 ps at SS, +19.0 ps at FF and +22.6 ps at TT of the mean,
 and the worst clock-pin slew at TT is 29.7 ps. On the global route's parasitics they lie within 27.1 ps
-at SS.
+at SS. With the four-pixel result buffers the same tree misses at SS: after the tree of c8-route-4
+(c8-cts-5) the port registers lie within +35.2 ps at SS, +25.2 ps at FF and +28.9 ps at TT of the
+mean. The worst are the left ingress's data registers at the west end, whose branch crosses two hang
+repeaters, one on the first level of the west half, while its valid and ready registers at x = 366 um
+sit at -34.4 ps behind a tap (port-lat-1). Matching repeaters on the sibling branches of each long
+hang gave -41.2 to +31.3 ps and were dropped (c8x-cts-1). The miss is listed in signoff/pending.
+
+Each copy of a clock gate shares its gate's test enable, so one buffer of the placement's
+``scan_en`` tree came to drive up to 98 test-enable pins in a box of about 8 x 8 um. Routed, such a
+net is a chain of pins and vias: in c8-route-3 a BUFx24 drove 97 gate copies at 20.3 ps and the last
+pin saw 429.6 ps at FF, against the 320 ps limit (se-trace-1). Before the enable repair that follows
+the gate copies, flow/pre_cts.tcl therefore splits every net that drives a test-enable pin (``SE`` of a
+gate or of a scan flop) and has more than 16 loads into groups of at most 16 pins within 40 um, each
+behind a BUFx4f at its centre (``ENABLE_FANOUT``, ``ENABLE_SPAN`` and ``ENABLE_BUFFER`` in
+flow/config_c8.mk). Only these nets change, because a fanout limit in the constraints binds every net
+in the later repairs (c8-grt-4). In c8-cts-5 the split took 408 of the 415 test-enable nets, the
+widest with 497 loads, and added 1,520 buffers. ``scan_en`` is held by case analysis in functional
+mode, and in shift mode the extra stage falls within its 4,000 ps budget.
 
 Throughput
 ~~~~~~~~~~

@@ -121,6 +121,112 @@ if {$::env(ECO_STEP) eq "repair"} {
   # c8-route-3's round took an HB1 as a wire repeater (wire17921), 50 um from its driver and 180 um
   # from its load, and setup missed by 305 ps through it (signoff-c8-4).
   set_dont_use $::env(DONT_USE_CELLS)
+
+  # WIRE SLEW ON SIGN-OFF'S PARASITICS
+  # repair_design judges the nets that it changes on its own estimate and, with sign-off's SPEF
+  # read, on wire load models (EST-0027), so it finds few of sign-off's slew misses: 2 of 66 on
+  # c8-route-4, where placement buffers drove 30 to 35 result-entry data pins over boxes of up to
+  # 143 x 51 um, at 152 ps at the driver and up to 477 ps at the far pin (slew-net-1). Each signal
+  # net with a pin over its slew or capacitance limit on sign-off's parasitics is split here by
+  # place: its loads are grouped as at most ECO_SPLIT_FANOUT pins within ECO_SPLIT_SPAN um (half
+  # perimeter), each group behind an ECO_SPLIT_BUFFER at its centre, and the group buffers are
+  # grouped in the same way until one group remains, so that no net of the new tree spans more.
+  foreach {name value} {ECO_SPLIT_FANOUT 8 ECO_SPLIT_SPAN 30 ECO_SPLIT_BUFFER BUFx4f_ASAP7_75t_L} {
+    if {![env_var_exists_and_non_empty $name]} {
+      set ::env($name) $value
+    }
+  }
+  proc dcs_eco_groups {loads fanout span} {
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set count [llength $loads]
+    if {$count <= $fanout && $width + $height <= $span} {
+      return [list $loads]
+    }
+    if {$count == 1} {
+      return [list $loads]
+    }
+    set parts [expr {max(2, ($count + $fanout - 1) / $fanout)}]
+    set first [expr {max(1, int(round(double($count) * ($parts / 2) / $parts)))}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
+    return [concat [dcs_eco_groups [lrange $sorted 0 [expr {$first - 1}]] $fanout $span] \
+                   [dcs_eco_groups [lrange $sorted $first end] $fanout $span]]
+  }
+  proc dcs_slew_nets {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set text [sta::redirect_string_end]
+    set nets {}
+    set pins 0
+    foreach line [split $text "\n"] {
+      if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+        continue
+      }
+      incr pins
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        utl::error FLW 969 "eco: pin $name of the slew report not found"
+      }
+      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net isSpecial] || [llength [$net getBTerms]]} {
+        continue
+      }
+      dict set nets [$net getName] $net
+    }
+    return [list $pins $nets]
+  }
+  set split_master [[ord::get_db] findMaster $::env(ECO_SPLIT_BUFFER)]
+  if {$split_master eq "NULL"} {
+    utl::error FLW 970 "eco: no split buffer master $::env(ECO_SPLIT_BUFFER)"
+  }
+  lassign [dcs_slew_nets] slew_pins slew_nets
+  set split_buffers 0
+  dict for {name net} $slew_nets {
+    set level {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend level [list $iterm $x $y]
+      }
+    }
+    set first_buffer $split_buffers
+    while {1} {
+      set groups [dcs_eco_groups $level $::env(ECO_SPLIT_FANOUT) [ord::microns_to_dbu $::env(ECO_SPLIT_SPAN)]]
+      if {[llength $groups] <= 1} {
+        break
+      }
+      set next {}
+      foreach group $groups {
+        if {[llength $group] == 1} {
+          lappend next [lindex $group 0]
+          continue
+        }
+        set buffer [odb::dbInst_create $block $split_master eco_split_buf_$split_buffers]
+        set group_net [odb::dbNet_create $block eco_split_net_$split_buffers]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $group_net
+        foreach load $group {
+          [lindex $load 0] disconnect
+          [lindex $load 0] connect $group_net
+        }
+        set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+        $buffer setLocation [expr {$x - [$split_master getWidth] / 2}] [expr {$y - [$split_master getHeight] / 2}]
+        $buffer setPlacementStatus PLACED
+        lassign [[$buffer findITerm A] getAvgXY] found ax ay
+        lappend next [list [$buffer findITerm A] $ax $ay]
+        incr split_buffers
+      }
+      if {[llength $next] >= [llength $level]} {
+        break
+      }
+      set level $next
+    }
+    utl::info FLW 971 "eco: net $name split by [expr {$split_buffers - $first_buffer}] buffers"
+  }
+  utl::info FLW 972 "eco: $slew_pins pins over their slew or capacitance limit on sign-off's parasitics; [dict size $slew_nets] signal nets split by $split_buffers buffers into groups of at most $::env(ECO_SPLIT_FANOUT) within $::env(ECO_SPLIT_SPAN) um"
   repair_design -verbose
 
   # CLOCK NETS

@@ -138,3 +138,7 @@ c8-cts-5,CTS,7.5,,-3.5,,,,,derivative from synthesis with the test-enable split 
 port-lat-1,report,,,,,,,,OpenSTA on c8-cts-5's 4_cts.odb at SS (placement estimate; scratch script): port registers -34.4 ps (u_left_ingress.port_valid behind tap clkbuf_tap_60 at x 366) to +35.2 ps (u_left_ingress.port_data[98] at x 36); the late branch crosses two hang repeaters (clkbuf_hang_0 on the first level of the west half; clkbuf_hang_12 before its leaf group)
 c8x-cts-1,CTS,13.0,,-0.3,,,,,trial from c8-cts-5's placement (variant c8x; not kept): a matching repeater on each sibling of a long hang (148 more) gave port registers -41.2 to +31.3 ps of the mean (-38.0 to +37.4 without); the spread did not shrink and the option was dropped
 eco-test-1,ECO (repair only),,,,,,,,flow/eco.tcl repair step with the hold buffers freed only for the hold repair and the far-move check on c8-eco2-3 with signoff-c8-eco2's SPEF (variant c8_ecot; not routed): setup -224.4 ps read; repair_timing sized the path's two HB1 buffers up and reached +10.3 ps; 1 of 4 new or resized cells moved 9.6 um in legalization (no neighbours in the window)
+c8x-cts-2,CTS,9.9,,7.8,,,,,trial from c8-cts-5's placement (variant c8x; not kept): each hang repeater at the middle of its hang in place of 10 um from the driver: port registers -38.0 to +38.9 ps of the mean on the tree's estimate; dropped
+c8x-cts-3,CTS,8.8,,-1.7,,,,,trial from c8-cts-5's placement (variant c8x): repeaters only on hangs beyond 100 um (5 in place of 50): own clock check after the tree passes: port registers -28.1 ps at SS (skew 59.3 ps from 76.0); +26.0 ps at FF; +24.1 ps at TT; clock-pin slew 27.9 ps at TT; taken into flow/config_c8.mk
+slew-net-1,report,,,,,,,,OpenSTA on c8-route-4's routed block (c8) with sign-off's SS SPEF (scratch script): 66 pins over the 320 ps slew limit; the signal misses are two placement buffers' nets (net10070: BUFx5 SLVT with 35 result-entry and collect data pins over 142.7 x 50.8 um; 151.5 ps at the driver and 477.0 ps at the far pin; net10037: BUFx5 with 30 pins over 126.6 x 34.0 um); the rest are leaf group buffers' inputs on clock nets (up to 367.6 ps)
+split-test-1,report,,,,,,,,the ECO round's new wire-slew split on c8-route-4's routed block with sign-off's SS SPEF (scratch session; not routed): 66 pins read; 2 signal nets split by 16 buffers into groups of at most 8 within 30 um (three levels for net10070); 1.6 GB
