@@ -162,6 +162,9 @@ if {$::env(ECO_STEP) eq "repair"} {
     set pins 0
     foreach line [split $text "\n"] {
       if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+        if {[string match *VIOLATED* $line]} {
+          utl::error FLW 973 "eco: slew report line not read: $line"
+        }
         continue
       }
       incr pins
@@ -182,6 +185,9 @@ if {$::env(ECO_STEP) eq "repair"} {
     utl::error FLW 970 "eco: no split buffer master $::env(ECO_SPLIT_BUFFER)"
   }
   lassign [dcs_slew_nets] slew_pins slew_nets
+  if {$slew_pins == 0 && $slew_violations + $capacitance_violations > 0} {
+    utl::error FLW 974 "eco: $slew_violations slew and $capacitance_violations capacitance violations counted, but none read from the report"
+  }
   set split_buffers 0
   dict for {name net} $slew_nets {
     set level {}

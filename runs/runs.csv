@@ -142,3 +142,4 @@ c8x-cts-2,CTS,9.9,,7.8,,,,,trial from c8-cts-5's placement (variant c8x; not kep
 c8x-cts-3,CTS,8.8,,-1.7,,,,,trial from c8-cts-5's placement (variant c8x): repeaters only on hangs beyond 100 um (5 in place of 50): own clock check after the tree passes: port registers -28.1 ps at SS (skew 59.3 ps from 76.0); +26.0 ps at FF; +24.1 ps at TT; clock-pin slew 27.9 ps at TT; taken into flow/config_c8.mk
 slew-net-1,report,,,,,,,,OpenSTA on c8-route-4's routed block (c8) with sign-off's SS SPEF (scratch script): 66 pins over the 320 ps slew limit; the signal misses are two placement buffers' nets (net10070: BUFx5 SLVT with 35 result-entry and collect data pins over 142.7 x 50.8 um; 151.5 ps at the driver and 477.0 ps at the far pin; net10037: BUFx5 with 30 pins over 126.6 x 34.0 um); the rest are leaf group buffers' inputs on clock nets (up to 367.6 ps)
 split-test-1,report,,,,,,,,the ECO round's new wire-slew split on c8-route-4's routed block with sign-off's SS SPEF (scratch session; not routed): 66 pins read; 2 signal nets split by 16 buffers into groups of at most 8 within 30 um (three levels for net10070); 1.6 GB
+split-test-2,report,,,,,,,,the wire-slew split with sign-off's SS and FF SPEF both read (scratch session on c8-route-4's c8): 66 violations counted and 66 pins read from the report; the same 2 nets and 16 buffers; a report line with VIOLATED that does not parse stops the round (FLW-0973; shown with a substituted report)
