@@ -12,7 +12,10 @@ SYNTH_PREREQ ?=
 CONFIG := $(CURDIR)/$(FLOW_CONFIG)
 RESULTS = $(BUILD)/results/asap7/$(DESIGN)
 # The ECO round of the variant that sign-off judges: eco for base, VARIANT_eco for the others.
-SIGNOFF_ECO = $(if $(filter base,$(FLOW_VARIANT)),eco,$(FLOW_VARIANT)_eco)
+# With ECO_ROUNDS = 2 a second round runs on the first round's sign-off parasitics, in VARIANT_eco2.
+SIGNOFF_ECO1 = $(if $(filter base,$(FLOW_VARIANT)),eco,$(FLOW_VARIANT)_eco)
+ECO_ROUNDS ?= 1
+SIGNOFF_ECO = $(SIGNOFF_ECO1)$(if $(filter 2,$(ECO_ROUNDS)),2)
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(abspath $(BUILD)) \
        NUM_CORES=$(NUM_CORES) FLOW_VARIANT=$(FLOW_VARIANT)
 OPENROAD ?= openroad
@@ -138,7 +141,7 @@ ECO_FINISH = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 eco: $(ECO_STAMP)
 
 $(STAMPS)/$(ECO_VARIANT).sha: $(STAMPS)/final.sha FORCE
-	$(call content_stamp,$(ECO_VARIANT),$< flow/eco.tcl)
+	$(call content_stamp,$(ECO_VARIANT),$< flow/eco.tcl $(wildcard $(STAMPS)/$(ECO_INPUT_VARIANT).sha))
 
 # The route step routes only when the repair step changed the block (no 6_eco_unchanged.txt).
 $(ECO_STAMP): $(STAMPS)/$(ECO_VARIANT).sha $(STAMPS)/final.done
@@ -216,7 +219,7 @@ C8_STAGES := synth floorplan place cts grt route final eco eco-repair eco-route 
              check-floorplan check-clock check-vt check-gating check-cells check-scan checks views views-update
 C8_FLOW = $(MAKE) --no-print-directory FLOW_VARIANT=c8 FLOW_CONFIG=flow/config_c8.mk DESIGN=aludra_dcs_c8 \
           SYNTH_RTL='$(C8_SOURCE)/rtl/*.sv' SYNTH_PREREQ=c8-source LIMITS=signoff/aludra_dcs_c8.limits.toml \
-          PLANNED_CELLS=72000 SCAN=$(BUILD)/scan-c8 SIGNOFF_CONFIG=signoff/aludra_dcs_c8.toml
+          PLANNED_CELLS=72000 SCAN=$(BUILD)/scan-c8 SIGNOFF_CONFIG=signoff/aludra_dcs_c8.toml ECO_ROUNDS=2
 C8_RESULTS := $(BUILD)/results/asap7/aludra_dcs_c8/c8
 
 .PHONY: $(addprefix c8-,$(C8_STAGES))
@@ -432,10 +435,19 @@ SIGNOFF_PARASITICS := build/signoff-parasitics$(if $(filter-out base,$(FLOW_VARI
 signoff-round: final
 	$(SHARED) signoff run $(SIGNOFF_CONFIG) --only parasitics -D variant=$(FLOW_VARIANT) -D flow=$(FLOW_VARIANT) \
 	  -j $(NUM_CORES) --out $(SIGNOFF_PARASITICS)
-	$(MAKE) eco ECO_INPUT_VARIANT=$(FLOW_VARIANT) ECO_VARIANT=$(SIGNOFF_ECO) \
+	$(MAKE) eco ECO_INPUT_VARIANT=$(FLOW_VARIANT) ECO_VARIANT=$(SIGNOFF_ECO1) \
 	  ECO_PARASITICS=$(SIGNOFF_PARASITICS)/parasitics
+ifeq ($(ECO_ROUNDS),2)
+	$(SHARED) signoff run $(SIGNOFF_CONFIG) --only parasitics -D variant=$(SIGNOFF_ECO1) -D flow=$(FLOW_VARIANT) \
+	  -j $(NUM_CORES) --out $(SIGNOFF_PARASITICS)-eco
+	$(MAKE) eco ECO_INPUT_VARIANT=$(SIGNOFF_ECO1) ECO_VARIANT=$(SIGNOFF_ECO) \
+	  ECO_PARASITICS=$(SIGNOFF_PARASITICS)-eco/parasitics
+	$(MAKE) views VIEWS_VARIANT=$(SIGNOFF_ECO) ECO_INPUT_VARIANT=$(SIGNOFF_ECO1) ECO_VARIANT=$(SIGNOFF_ECO) \
+	  ECO_PARASITICS=$(SIGNOFF_PARASITICS)-eco/parasitics
+else
 	$(MAKE) views VIEWS_VARIANT=$(SIGNOFF_ECO) ECO_INPUT_VARIANT=$(FLOW_VARIANT) ECO_VARIANT=$(SIGNOFF_ECO) \
 	  ECO_PARASITICS=$(SIGNOFF_PARASITICS)/parasitics
+endif
 	$(SHARED) $(RECORDING) signoff run $(SIGNOFF_CONFIG) -D variant=$(SIGNOFF_ECO) -D flow=$(FLOW_VARIANT) \
 	  -j $(NUM_CORES) --record
 
@@ -458,5 +470,5 @@ signoff-release1:
 signoff-derivative:
 	$(MAKE) -j1 c8-function
 	$(MAKE) -j1 c8-signoff-round; result=$$?; \
-	  $(MAKE) -j1 -k c8-checks c8-check-floorplan fourstate-c8 CHECK_ODB=$(C8_RESULTS)_eco/6_final.odb || result=1; \
+	  $(MAKE) -j1 -k c8-checks c8-check-floorplan fourstate-c8 CHECK_ODB=$(C8_RESULTS)_eco2/6_final.odb || result=1; \
 	  exit $$result

@@ -5,7 +5,9 @@ source $::env(SCRIPTS_DIR)/load.tcl
 # can be repeated without the repair (make eco-route).
 if {$::env(ECO_STEP) eq "repair"} {
   set ::env(RESULTS_DIR) $::env(ECO_INPUT_DIR)
-  load_design 6_final.odb 6_final.sdc
+  # An ECO variant has no 6_final.sdc of its own: a second round reads its input's fill SDC.
+  set input_sdc [expr {[file exists [file join $::env(ECO_INPUT_DIR) 6_final.sdc]] ? "6_final.sdc" : "6_1_fill.sdc"}]
+  load_design 6_final.odb $input_sdc
   set block [ord::get_db_block]
 
   # TIMING WITH SIGN-OFF PARASITICS

@@ -143,3 +143,6 @@ c8x-cts-3,CTS,8.8,,-1.7,,,,,trial from c8-cts-5's placement (variant c8x): repea
 slew-net-1,report,,,,,,,,OpenSTA on c8-route-4's routed block (c8) with sign-off's SS SPEF (scratch script): 66 pins over the 320 ps slew limit; the signal misses are two placement buffers' nets (net10070: BUFx5 SLVT with 35 result-entry and collect data pins over 142.7 x 50.8 um; 151.5 ps at the driver and 477.0 ps at the far pin; net10037: BUFx5 with 30 pins over 126.6 x 34.0 um); the rest are leaf group buffers' inputs on clock nets (up to 367.6 ps)
 split-test-1,report,,,,,,,,the ECO round's new wire-slew split on c8-route-4's routed block with sign-off's SS SPEF (scratch session; not routed): 66 pins read; 2 signal nets split by 16 buffers into groups of at most 8 within 30 um (three levels for net10070); 1.6 GB
 split-test-2,report,,,,,,,,the wire-slew split with sign-off's SS and FF SPEF both read (scratch session on c8-route-4's c8): 66 violations counted and 66 pins read from the report; the same 2 nets and 16 buffers; a report line with VIOLATED that does not parse stops the round (FLW-0973; shown with a substituted report)
+c8-route-4,detailed route,-58.7,-152.4,-0.4,0,0,,83056,derivative from synthesis at c0e14ca (test-enable split) at 8 threads: grt no overflow (setup +10.1 ps; hold +10.0 ps); detailed route 0 violations in 53 min (37.2 GB); on sign-off's SPEF (build/signoff-parasitics-c8) setup -58.7 ps (u_lane_a.result_read[0] to u_result_merge.cor_tdata[55]; worst-1); hold -0.4 ps; 66 slew violations (slew-net-1); 0 test-enable pins among them; its ECO route stopped at the write after routing because flow/eco.tcl was edited while the step ran; superseded by c8-route-5
+c8-route-5,GDS,-6.7,-13.6,-3.6,0,0,,,derivative from synthesis at 6f2921a (test-enable split; hang repeaters beyond 100 um) at 8 threads: grt no overflow (setup +10.3 ps; hold +10.0 ps; 18.5 min); detailed route 0 violations; on sign-off's SPEF setup -48.7 ps (u_lane_a.result_read[0] to u_result_merge.cor_tdata[55]; worst-2); hold +0.5 ps; 13 slew violations; ECO round c8_eco (a91f40d): 7 clock nets split; 2 signal nets needed no split; 40 setup endpoints repaired by 15 resizes; 115 hold buffers; 2 hold buffers 17.8 and 17.9 um from their place beside a macro; 0 router violations; figures are signoff-c8-5q's
+signoff-c8-5q,sign-off (part),-6.7,-13.6,-3.6,,,,,signoff run --only parasitics slack electrical clocks on c8-route-5's c8_eco: electrical and clocks pass (no slew, capacitance or clock-pin slew miss); setup -6.72 ps at SS on 3 endpoints (u_lane_b.stage1_top[47]); hold -3.57 ps at FF on 2 endpoints (u_row_writer.port_data[6] SI) in func and shift
