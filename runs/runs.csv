@@ -146,3 +146,6 @@ split-test-2,report,,,,,,,,the wire-slew split with sign-off's SS and FF SPEF bo
 c8-route-4,detailed route,-58.7,-152.4,-0.4,0,0,,83056,derivative from synthesis at c0e14ca (test-enable split) at 8 threads: grt no overflow (setup +10.1 ps; hold +10.0 ps); detailed route 0 violations in 53 min (37.2 GB); on sign-off's SPEF (build/signoff-parasitics-c8) setup -58.7 ps (u_lane_a.result_read[0] to u_result_merge.cor_tdata[55]; worst-1); hold -0.4 ps; 66 slew violations (slew-net-1); 0 test-enable pins among them; its ECO route stopped at the write after routing because flow/eco.tcl was edited while the step ran; superseded by c8-route-5
 c8-route-5,GDS,-6.7,-13.6,-3.6,0,0,,,derivative from synthesis at 6f2921a (test-enable split; hang repeaters beyond 100 um) at 8 threads: grt no overflow (setup +10.3 ps; hold +10.0 ps; 18.5 min); detailed route 0 violations; on sign-off's SPEF setup -48.7 ps (u_lane_a.result_read[0] to u_result_merge.cor_tdata[55]; worst-2); hold +0.5 ps; 13 slew violations; ECO round c8_eco (a91f40d): 7 clock nets split; 2 signal nets needed no split; 40 setup endpoints repaired by 15 resizes; 115 hold buffers; 2 hold buffers 17.8 and 17.9 um from their place beside a macro; 0 router violations; figures are signoff-c8-5q's
 signoff-c8-5q,sign-off (part),-6.7,-13.6,-3.6,,,,,signoff run --only parasitics slack electrical clocks on c8-route-5's c8_eco: electrical and clocks pass (no slew, capacitance or clock-pin slew miss); setup -6.72 ps at SS on 3 endpoints (u_lane_b.stage1_top[47]); hold -3.57 ps at FF on 2 endpoints (u_row_writer.port_data[6] SI) in func and shift
+check-clock-c8-route-5,report,,,,,,,,make c8-check-clock equivalent (scripts/check_clock_tree.tcl at SS FF TT) on c8-route-5 after the tree: port registers -28.1 ps at SS; +26.0 ps at FF; +24.1 ps at TT (limit 30); clock-pin slew 27.9 ps at TT; skew 59.3 ps at SS
+c8-checks-5,report,,,,,,,,make -k c8-checks c8-check-floorplan fourstate-c8 on c8-route-5's c8_eco2: port registers and clock-pin slew pass (check-clock-c8-route-5); SLVT 8.1% of 83178 cells; 15823 of 16036 registers behind 2332 clock gates; 83178 placed cells; check-scan stopped in its own parser (int() of a word whose other chain's digit was x) and passed 16 chains of 1002 and 1003 after the fix that reads only the chain's own digit; floorplan check fails utilization 48.7% against 46% within 1 point; all other floorplan items pass
+scan-bad-1,report,,,,,,,,scripts/scan_shift.py judge with the fix on c8-route-5's trace with chain 8's bit inverted after cycle 1200: FAIL on chain 8 and on the flop count

@@ -126,7 +126,9 @@ def judge(args):
     found = {}
     for chain in range(CHAINS):
         def bit(word, chain=chain):
-            return None if word[3 - chain // 4] in "xXzZ" else (int(word, 16) >> chain) & 1
+            # Only the chain's own hex digit is read: another chain's unknown digit is no error.
+            digit = word[3 - chain // 4]
+            return None if digit in "xXzZ" else (int(digit, 16) >> (chain % 4)) & 1
 
         inputs = [bit(word) for word in applied]
         outputs = [bit(word) for word in seen]
