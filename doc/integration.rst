@@ -301,8 +301,12 @@ Eight-channel derivative
 The derivative ``aludra_dcs_c8`` works eight channels a cycle and replaces 1.0 or 1.1 in its slot
 where a product needs 0.4 points a cycle or more. Its ports, clock, modes, budgets and the edge of
 each interface are 1.0's, and so is every rule of the Aludra-DCS interface, except ``lf_tready``'s
-timing (below). Its figures come from its second routed pass and that pass's ECO round (c8-route-2,
-variant ``c8_eco``), signed off in signoff-c8-3 (runs/2026-12-24-c8-closure.rst).
+timing (below). Release 2.0's figures come from its second routed pass and that pass's ECO round
+(c8-route-2, variant ``c8_eco``), signed off in signoff-c8-3 (runs/2026-12-24-c8-closure.rst). The
+layout at this commit, with four-pixel result buffers, is c8-route-5 after two ECO rounds (variant
+``c8_eco2``), signed off in signoff-c8-5 (runs/2026-12-25-c8-route-5.rst): setup +11.7 ps at SS, hold
++10.1 ps at FF, 92.8 mW on the workload at TT and a static drop of 1.48% on VDD and 1.62% on VSS.
+Figures below that name signoff-c8-3 or views-c8-2 are release 2.0's and were not measured again.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~

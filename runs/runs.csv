@@ -149,3 +149,7 @@ signoff-c8-5q,sign-off (part),-6.7,-13.6,-3.6,,,,,signoff run --only parasitics 
 check-clock-c8-route-5,report,,,,,,,,make c8-check-clock equivalent (scripts/check_clock_tree.tcl at SS FF TT) on c8-route-5 after the tree: port registers -28.1 ps at SS; +26.0 ps at FF; +24.1 ps at TT (limit 30); clock-pin slew 27.9 ps at TT; skew 59.3 ps at SS
 c8-checks-5,report,,,,,,,,make -k c8-checks c8-check-floorplan fourstate-c8 on c8-route-5's c8_eco2: port registers and clock-pin slew pass (check-clock-c8-route-5); SLVT 8.1% of 83178 cells; 15823 of 16036 registers behind 2332 clock gates; 83178 placed cells; check-scan stopped in its own parser (int() of a word whose other chain's digit was x) and passed 16 chains of 1002 and 1003 after the fix that reads only the chain's own digit; floorplan check fails utilization 48.7% against 46% within 1 point; all other floorplan items pass
 scan-bad-1,report,,,,,,,,scripts/scan_shift.py judge with the fix on c8-route-5's trace with chain 8's bit inverted after cycle 1200: FAIL on chain 8 and on the flop count
+c8-eco2-5,ECO,,,,,,,,second ECO round on c8-route-5's c8_eco with signoff-c8-5q's SPEF (variant c8_eco2; 12a586a): read setup -6.7 ps and hold -3.6 ps; no slew or capacitance violation; 26 cells resized; 55 hold buffers; 0 cells moved more than 10 um; 0 router violations
+signoff-c8-5,sign-off,11.7,,10.1,,0,13166,83178,signoff run signoff/aludra_dcs_c8.toml -D variant=c8_eco2 -D flow=c8 -j 8 --record on c8-route-5's second ECO round: SIGNOFF PASS (29 checks); setup +11.7 ps SS; hold +28.0 SS +17.5 TT +10.1 FF; shift setup +4.74 ns; clock-pin slew 32.7 ps; IR 1.48% VDD 1.62% VSS; 92.8 mW; bench 0.4989; 72067 synthesized cells; DRC 0; LVS pass
+c8-sram-5,report,,,,,,,,make c8-sram-checks on c8-route-5 (c8_eco2) with signoff-c8-5's SPEF and the SRAM check derate: setup +48.6 ps at SS (bank 0 addr_in[7]); hold +10.3 ps at FF (bank 4 wd_in[13]); the same in shift mode
+ci-10,CI,,,,,,,,.ci/run on a clean clone of 12a586a with an empty HOME at 4 threads beside a sign-off run: pass in 17 min 13 s

@@ -22,30 +22,34 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-# The SRAM views are typical only, so they take twice the derate of the kit cells.
+# The SRAM views are typical only, so their delays take twice the derate of the kit cells. The
+# derivative's setup and hold checks at the SRAM pins take 10% too. Releases 1.0 and 1.1 were laid
+# out without a check derate and keep their layout, so their SRAM checks carry none.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256 */fakeram7_128x64}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256 */fakeram7_128x64}]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256 */fakeram7_128x64}]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256 */fakeram7_128x64}]
 
 # PORT BUDGETS
 # Port delays count from the clock edge at the clk pin. Each is the budget of the specification,
 # which counts from the mean clock arrival at the registers, plus that arrival for an input and
-# less it for an output: 283.8 ps at SS for -max and 182.2 ps at FF for -min. Setup is timed
+# less it for an output: 298.2 ps at SS for -max and 196.2 ps at FF for -min. Setup is timed
 # at SS and hold at FF with these figures.
 
 # FEATURE EXTRACTOR STREAMS, NORTH EDGE
-set_input_delay -clock [get_clocks clk] -max 4283.8 [get_ports {rf_tvalid rf_tdata[*] rf_tuser lf_tvalid lf_tdata[*] lf_tuser}]
-set_input_delay -clock [get_clocks clk] -min 182.2 [get_ports {rf_tvalid rf_tdata[*] rf_tuser lf_tvalid lf_tdata[*] lf_tuser}]
-set_output_delay -clock [get_clocks clk] -max 3716.2 [get_ports {rf_tready lf_tready}]
-set_output_delay -clock [get_clocks clk] -min -182.2 [get_ports {rf_tready lf_tready}]
+set_input_delay -clock [get_clocks clk] -max 4298.2 [get_ports {rf_tvalid rf_tdata[*] rf_tuser lf_tvalid lf_tdata[*] lf_tuser}]
+set_input_delay -clock [get_clocks clk] -min 196.2 [get_ports {rf_tvalid rf_tdata[*] rf_tuser lf_tvalid lf_tdata[*] lf_tuser}]
+set_output_delay -clock [get_clocks clk] -max 3701.8 [get_ports {rf_tready lf_tready}]
+set_output_delay -clock [get_clocks clk] -min -196.2 [get_ports {rf_tready lf_tready}]
 
 # UPDATE UNIT STREAMS, SOUTH EDGE
-set_input_delay -clock [get_clocks clk] -max 4283.8 [get_ports {ofs_tvalid ofs_tdata[*] ofs_tuser cor_tready}]
-set_input_delay -clock [get_clocks clk] -min 182.2 [get_ports {ofs_tvalid ofs_tdata[*] ofs_tuser cor_tready}]
-set_output_delay -clock [get_clocks clk] -max 3716.2 [get_ports {ofs_tready cor_tvalid cor_tdata[*] cor_tlast}]
-set_output_delay -clock [get_clocks clk] -min -182.2 [get_ports {ofs_tready cor_tvalid cor_tdata[*] cor_tlast}]
+set_input_delay -clock [get_clocks clk] -max 4298.2 [get_ports {ofs_tvalid ofs_tdata[*] ofs_tuser cor_tready}]
+set_input_delay -clock [get_clocks clk] -min 196.2 [get_ports {ofs_tvalid ofs_tdata[*] ofs_tuser cor_tready}]
+set_output_delay -clock [get_clocks clk] -max 3701.8 [get_ports {ofs_tready cor_tvalid cor_tdata[*] cor_tlast}]
+set_output_delay -clock [get_clocks clk] -min -196.2 [get_ports {ofs_tready cor_tvalid cor_tdata[*] cor_tlast}]
 
 # RESET AND SCAN
-set_input_delay -clock [get_clocks clk] -max 4283.8 [get_ports {rst_n scan_en scan_in[*]}]
-set_input_delay -clock [get_clocks clk] -min 182.2 [get_ports {rst_n scan_en scan_in[*]}]
-set_output_delay -clock [get_clocks clk] -max 3716.2 [get_ports {scan_out[*]}]
-set_output_delay -clock [get_clocks clk] -min -182.2 [get_ports {scan_out[*]}]
+set_input_delay -clock [get_clocks clk] -max 4298.2 [get_ports {rst_n scan_en scan_in[*]}]
+set_input_delay -clock [get_clocks clk] -min 196.2 [get_ports {rst_n scan_en scan_in[*]}]
+set_output_delay -clock [get_clocks clk] -max 3701.8 [get_ports {scan_out[*]}]
+set_output_delay -clock [get_clocks clk] -min -196.2 [get_ports {scan_out[*]}]

@@ -11,22 +11,22 @@ SRAM macros. Releases 1.0 and 1.1 process four channels a cycle, and the derivat
 
 | Target | Specification | 1.0 | 1.1 | Derivative | Run (1.0, 1.1, derivative) |
 |---|---|---|---|---|---|
-| Clock, setup | 1.0 GHz at SS, 0.63 V, 100 C, 30 ps uncertainty | WNS +6.5 ps (func SS) | +6.5 ps | +14.2 ps | release-1, release-2, release-3 |
-| Hold | met at SS, TT and FF, 8 ps uncertainty | +19.4 ps SS, +11.9 ps TT, +3.3 ps FF | +19.4, +11.9, +2.9 ps | +18.2, +12.2, +6.2 ps | release-1, release-2, release-3 |
-| `scan_en`, shift mode | 10 ns, 4,000 ps budget | setup +4.78 ns SS, hold +0.05 ns FF | setup +4.78 ns SS | setup +4.61 ns SS | signoff-timing-base, signoff-eco1d, release-3 |
-| Port-register clock skew | within 50 ps of the mean | 37.9 ps | 37.8 ps | 31.7 ps SS, 20.1 ps FF | release-1, release-2, release-3 |
-| Clock-pin slew | at most 60 ps at TT | 41.9 ps | 41.9 ps | 55.0 ps | release-1, release-2, release-3 |
-| Data-pin slew | at most 320 ps | no pin over | no pin over | no pin over | release-1, release-2, release-3 |
-| Cells | about 50,000 placed (72,000 planned for the derivative) | 54,400 placed, 50,919 synthesized | 54,406 placed | 70,631 placed, 64,892 synthesized | release-1, release-2, release-3 |
-| Channels per cycle | 4 to 16 | 4 | 4 | 8 | synth-c4, synth-c4, release-3 |
-| Sustained throughput | at least 0.4 points a cycle at 8 channels, 1.0 and 1.1 scaled | 0.50 scaled (0.25 at 4 channels) | 0.50 scaled | 0.4793 | release-1, release-2, release-3 |
-| Outline | 4:1, 46% starting utilization, frozen die | die 437.724 x 109.350 um, core 435.564 x 107.190 um | same | die 457.110 x 114.480 um (52,330 um2), core 454.950 x 112.320 um, frozen | release-1, release-2, release-3 |
-| SLVT share | at most 32% of cells | 9.7% | 9.7% | 9.4% | release-1, release-2, release-3 |
-| Static IR drop | 2% per rail | 1.51% | 1.51% | 1.18% VDD, 1.10% VSS | release-1, release-2, release-3 |
-| Power on the workload | (estimate) | 76.0 mW, 58.0 mW of it SRAM estimates | 76.0 mW | 88.4 mW | release-1, release-2, release-3 |
-| DRC, LVS | kit deck clean, every pin traced | 0 beyond the stock block, LVS pass, 0 router markers | pass | pass, 0 router markers | release-1, release-2, release-3 |
+| Clock, setup | 1.0 GHz at SS, 0.63 V, 100 C, 30 ps uncertainty | WNS +6.5 ps (func SS) | +6.5 ps | +11.7 ps | release-1, release-2, signoff-c8-5 |
+| Hold | met at SS, TT and FF, 8 ps uncertainty | +19.4 ps SS, +11.9 ps TT, +3.3 ps FF | +19.4, +11.9, +2.9 ps | +28.0, +17.5, +10.1 ps | release-1, release-2, signoff-c8-5 |
+| `scan_en`, shift mode | 10 ns, 4,000 ps budget | setup +4.78 ns SS, hold +0.05 ns FF | setup +4.78 ns SS | setup +4.74 ns SS | signoff-timing-base, signoff-eco1d, signoff-c8-5 |
+| Port-register clock skew | within 50 ps of the mean | 37.9 ps | 37.8 ps | 28.1 ps SS, 26.0 ps FF, 24.1 ps TT after the tree (own check) | release-1, release-2, check-clock-c8-route-5 |
+| Clock-pin slew | at most 60 ps at TT | 41.9 ps | 41.9 ps | 32.7 ps | release-1, release-2, signoff-c8-5 |
+| Data-pin slew | at most 320 ps | no pin over | no pin over | no pin over | release-1, release-2, signoff-c8-5 |
+| Cells | about 50,000 placed (72,000 planned for the derivative) | 54,400 placed, 50,919 synthesized | 54,406 placed | 83,178 placed, 72,067 synthesized | release-1, release-2, c8-checks-5 and signoff-c8-5 |
+| Channels per cycle | 4 to 16 | 4 | 4 | 8 | synth-c4, synth-c4, signoff-c8-5 |
+| Sustained throughput | at least 0.4 points a cycle at 8 channels, 1.0 and 1.1 scaled | 0.50 scaled (0.25 at 4 channels) | 0.50 scaled | 0.4989 | release-1, release-2, signoff-c8-5 |
+| Outline | 4:1, 46% starting utilization, frozen die | die 437.724 x 109.350 um, core 435.564 x 107.190 um | same | die 457.110 x 114.480 um (52,330 um2), core 454.950 x 112.320 um, frozen; 48.7% at floorplan (miss, pending) | release-1, release-2, c8-checks-5 |
+| SLVT share | at most 32% of cells | 9.7% | 9.7% | 8.1% | release-1, release-2, c8-checks-5 |
+| Static IR drop | 2% per rail | 1.51% | 1.51% | 1.48% VDD, 1.62% VSS | release-1, release-2, signoff-c8-5 |
+| Power on the workload | (estimate) | 76.0 mW, 58.0 mW of it SRAM estimates | 76.0 mW | 92.8 mW | release-1, release-2, signoff-c8-5 |
+| DRC, LVS | kit deck clean, every pin traced | 0 beyond the stock block, LVS pass, 0 router markers | pass | pass, 0 router markers | release-1, release-2, signoff-c8-5 |
 | ECO size | goals set from the cone | | 6 cells added, none removed or moved, 22 nets rerouted | | release-2 |
-| Result range | -128 to 127 in 1.0, -127 to 127 from 1.1 on | bench passes | bench passes, only -128 results move | bench passes on 1.1's cases | release-1, release-2, release-3 |
+| Result range | -128 to 127 in 1.0, -127 to 127 from 1.1 on | bench passes | bench passes, only -128 results move | bench passes on 1.1's cases | release-1, release-2, signoff-c8-5 |
 
 ## Status
 
@@ -46,23 +46,25 @@ derivative (29), each with the lock check, and the own checks passed on all thre
 stream was killed for memory in its ECO route and was resumed by `make signoff-derivative` in the same
 clone, so make signoff did not end in one piece. Its figures equal the committed records (signoff-c8-2):
 all 95 but the RTL simulation time. `signoff run --release` inside the clone gave SIGNOFF PASS for all three, with the record equal
-(20, 20 and 19 figures). The table's derivative column is that release's.
+(20, 20 and 19 figures). The table's derivative column is this commit's layout, c8-route-5 (below).
 
-The derivative at this commit is not signed off. Its lanes now hold four pixels of results each, so it
-reaches its peak of 0.5 points a cycle (0.4989 on the workload, 0.5000 on the peak-rate bench), and its
-SDC derates the SRAM setup and hold checks by 10% (runs/2026-12-25-c8-result-buffer.rst). Its layout
-from commit e003f60 (c8-route-3, [layout picture](runs/2026-12-25-c8-route-3.png)) gave SIGNOFF FAIL in
-signoff-c8-4 on slew, slack and clock-pin slew, and its own checks fail the port-register skew and the
-utilization. `signoff/pending` lists each miss with its figure. The larger netlist fills 48.7% of the
-locked outline, and 46% would need a die of 54,982 um2 against the locked goal of 52,331 um2. The flow
-at this commit also limits the fanout to 24 before the tree, for the test-enable nets whose routed wire
-caused most slew misses, and has run with it only to the tree (c8-cts-4). The limit applies to every
-net, and the global route's setup repair had not converged when the session ended (c8-grt-4). Release 2.0 (commit 4a8cdd0,
-`views/c8`) stays the derivative to hand over.
+The derivative at this commit has four-pixel result buffers in its lanes, so it reaches its peak of
+0.5 points a cycle (0.5000 on the peak-rate bench, peak-rate-1), and its SDC derates the SRAM setup and
+hold checks by 10% (runs/2026-12-25-c8-result-buffer.rst). Its layout c8-route-5 (commits 6f2921a to
+12a586a, [layout picture](runs/2026-12-25-c8-route-5.png)) splits the test-enable nets before the tree,
+hangs tree repeaters only beyond 100 um, and runs two ECO rounds on sign-off's parasitics
+(runs/2026-12-25-c8-route-5.rst). signoff-c8-5, `signoff run signoff/aludra_dcs_c8.toml -D variant=c8_eco2
+--record` on that layout, gave SIGNOFF PASS (29 checks) with setup +11.7 ps and hold +10.1 ps at FF, and
+the own checks pass except the utilization (c8-checks-5). That layout was built stage by stage (the flow at
+6f2921a, the first ECO round at a91f40d and the second at 12a586a), not by one `make signoff` from a
+clean checkout. The larger netlist fills 48.7% of the locked outline, and the requirements' 46% would need a die of 54,982 um2 against the locked goal of 52,331 um2, so the
+floorplan check's utilization stays in `signoff/pending`. Release 2.0 (commit 4a8cdd0) remains the
+last release; `views/c8` now holds c8-route-5's views.
 
 Open work and listed weaknesses:
-- The derivative at this commit is not signed off (above and `signoff/pending`). The outline that the
-  requirements' 46% needs is larger than the locked die-area goal.
+- The derivative's netlist fills 48.7% of its locked outline at floorplan, against the requirements'
+  46% within 1 point; the outline that 46% needs is larger than the locked die-area goal
+  (`signoff/pending`). This needs a decision on the lock.
 - `make signoff` has not yet run in one piece. In release-3 the kernel killed the derivative's ECO route
   for memory, and d8275ac put release 1.1's ECO steps under the route lock. release-4-r1 ran `make
   signoff-release1` of 3ed1511 from a clean clone in one piece: 1.0 and 1.1 signed off again with
@@ -75,8 +77,10 @@ Open work and listed weaknesses:
   three-cycle minimum, so no run tests a minimum-length reset from a random state or in mid-traffic.
 - Some mutants survive, for the reasons that doc/plan.rst gives. Two in the derivative's left ingress
   are caught by its own unit bench, not by the locked bench.
-- Release 2.0's derivative's tree meets the plan's 30 ps for port registers with 1.0 ps to spare at SS after the
-  tree (+29.0 ps), and its TT clock-pin slew is 55.0 ps against 60 on the routed block.
+- The derivative's tree meets the plan's 30 ps for port registers with 1.9 ps to spare at SS after the
+  tree (-28.1 ps, check-clock-c8-route-5).
+- Two ECO hold buffers of c8-route-5's first round stand 17.8 and 17.9 um from the place that the
+  repair chose, which lay over a macro (FLW-0967).
 - SRAM timing and power rest on typical-only views and the specification's estimates.
 - Icarus 13 cannot read some of the RTL, so `make fourstate` simulates the Verilog that Yosys elaborates.
 - Two of the plan's own clock targets are missed inside the specification's limits (release-1, doc/plan.rst).
@@ -104,7 +108,7 @@ the derivative's peak-rate bench, with and without its four-pixel result buffers
 - `make c8-synth`, `c8-floorplan`, `c8-place`, `c8-cts`, `c8-grt`, `c8-route`, `c8-final` and `c8-eco` run
   its flow, `make c8-bank-paths` lists its island-to-bank paths, `make c8-ir` runs the own IR analysis
   before routing (`IR_POWER` takes a sign-off power table), and `make c8-checks`, `c8-check-floorplan`,
-  `fourstate-c8` and `c8-views` run its own checks and write its views to `build/views-c8_eco`.
+  `fourstate-c8` and `c8-views` run its own checks and write its views to `build/views-c8_eco2` (its second ECO round).
 - `make test-left-ingress` and `left-ingress-mutants` run the derivative's left-ingress unit bench, and
   `make test-c8-peak-rate` and `c8-peak-rate-unmended` its peak-rate bench.
 - `make sram-checks` and `c8-sram-checks` give the worst setup and hold slack at the SRAM inputs of the
