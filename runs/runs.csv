@@ -153,3 +153,4 @@ c8-eco2-5,ECO,,,,,,,,second ECO round on c8-route-5's c8_eco with signoff-c8-5q'
 signoff-c8-5,sign-off,11.7,,10.1,,0,13166,83178,signoff run signoff/aludra_dcs_c8.toml -D variant=c8_eco2 -D flow=c8 -j 8 --record on c8-route-5's second ECO round: SIGNOFF PASS (29 checks); setup +11.7 ps SS; hold +28.0 SS +17.5 TT +10.1 FF; shift setup +4.74 ns; clock-pin slew 32.7 ps; IR 1.48% VDD 1.62% VSS; 92.8 mW; bench 0.4989; 72067 synthesized cells; DRC 0; LVS pass
 c8-sram-5,report,,,,,,,,make c8-sram-checks on c8-route-5 (c8_eco2) with signoff-c8-5's SPEF and the SRAM check derate: setup +48.6 ps at SS (bank 0 addr_in[7]); hold +10.3 ps at FF (bank 4 wd_in[13]); the same in shift mode
 ci-10,CI,,,,,,,,.ci/run on a clean clone of 12a586a with an empty HOME at 4 threads beside a sign-off run: pass in 17 min 13 s
+ci-11,CI,,,,,,,,.ci/run on a clean clone of 49c55e6 with an empty HOME at 8 threads: pass in 14 min 47 s
