@@ -451,7 +451,8 @@ frames         back-to-back frames with W and shift changes, ``rf_`` two rows ah
 heights        H = 17, 18, 19 and 20 back to back at W = 256
 reset_mid      reset of the block alone in mid-frame while the sources keep running
 reset_restart  reset between the three streams' frame starts, then a common restart
-reset_random   random inputs, a two-cycle reset, an access in the first cycle after it
+reset_random   random inputs, a reset of minimum length (three cycles), an access in the first
+               cycle after it
 peak           no conflicts and ``cor_tready`` high: at most 0.5 x C/8 points a cycle
 ============== ================================================================================
 
@@ -463,10 +464,6 @@ rows 0 and 1 and the left vectors of pixels 0 to 3 have been taken before that b
 sends a beat every cycle and ``cor_tready`` is high. The peak run measures it so, with 64 left vectors
 in place (sign-off bench run of the RTL of 23 December, with the L0 stage; 35 before it), and gives
 36 for release 1.1 as well (signoff-eco1e).
-
-The reset_random and reset_mid runs hold ``rst_n`` low for two cycles, one under the minimum. Only the
-stalls run resets for exactly three cycles, at its start, so no run tests a reset of minimum length
-from a random state or in mid-traffic.
 
 The sign-off tool's function checks run in CI: bench, coverage (100% of lines, 96.7% of branches in
 signoff-2) and mutants (28 of 30 over all modules, 18 of 20 in control logic). The surviving mutants are a width bit

@@ -191,7 +191,7 @@ module aludra_dcs_tb;
       end
       "reset_random": begin
         scenario = RESET_RANDOM;
-        start_reset_cycles = 2;
+        start_reset_cycles = 3;
       end
       "peak": begin
         scenario = LATENCY;
@@ -716,7 +716,7 @@ module aludra_dcs_tb;
         @(negedge clk);
         while (cor_tvalid !== 1'b1)
           @(negedge clk);
-        pulse_reset(2);
+        pulse_reset(3);
       end
       RESET_RESTART: begin
         // Reset once ofs_ and rf_ have started frame 1 and lf_ has not, then restart every stream at frame 2.

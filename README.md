@@ -73,8 +73,6 @@ Open work and listed weaknesses:
   1.0 has +95.8 ps of setup at SS and +4.2 ps of hold at FF at the SRAM inputs, which 10% on the checks
   would make +90.8 ps and -0.8 ps, at bank 0's `wd_in[111]` (sram-r4-10). 1.1's are the same
   (sram-r4-11).
-- The locked bench's reset_random and reset_mid runs hold `rst_n` low for two cycles, under the
-  three-cycle minimum, so no run tests a minimum-length reset from a random state or in mid-traffic.
 - Some mutants survive, for the reasons that doc/plan.rst gives. Two in the derivative's left ingress
   are caught by its own unit bench, not by the locked bench.
 - The derivative's tree meets the plan's 30 ps for port registers with 1.9 ps to spare at SS after the
