@@ -394,9 +394,10 @@ test-c8: c8-function c8-synth
 	signoff run $(C8_SIGNOFF_CONFIG) --early $(C8_RESULTS)/1_2_yosys.v -j $(NUM_CORES) --out $(SIGNOFF_OUT)/c8-early
 
 # The derivative's left ingress has a unit bench of its own, which must fail on two mutants of its
-# tready logic that the locked bench does not catch.
-test: test-function test-eco1 place test-early check-floorplan test-c8 test-left-ingress left-ingress-mutants \
-      test-c8-peak-rate c8-peak-rate-unmended
+# tready logic that the locked bench does not catch. The derivative's floorplan check runs on its
+# own placed database, as 1.0's does.
+test: test-function test-eco1 place test-early check-floorplan test-c8 c8-check-floorplan test-left-ingress \
+      left-ingress-mutants test-c8-peak-rate c8-peak-rate-unmended
 
 # LAYOUT PICTURE
 # doc/layout.png is generated: make picture DEF=<a DEF written from the stage's database>
