@@ -184,7 +184,7 @@ The left vector comes from ``dcs_left_ingress`` as four 64-bit beats (channels 0
 23, 24 to 31) and is held in a two-entry buffer in the lane, one for the pixel in work and one for the
 next. A point enters the result buffer only when it has room, and the lane stops using slots while the
 buffer cannot take the points already in its pipeline. The buffer holds two pixels (16 points) at
-C = 4 and four pixels (32 points) at C = 8 and above.
+C = 4, 18 points at C = 8 and 19 at C = 16.
 
 Each pixel carries its own frame's shift from dispatch down the lanes, so a shift change between frames
 applies from the first point of the new frame even while old results are still leaving.
@@ -192,8 +192,11 @@ applies from the first point of the new frame even while old results are still l
 Results leave in pixel order: lane A's pixels 4n and 4n+1, then lane B's 4n+2 and 4n+3, so a lane holds
 both pixels of its pair until the other lane's pair has left. At C = 4 a point takes eight cycles, and
 the other pair has left before the lane's next pixel needs room. At C = 8 and above a two-pixel buffer
-would stall both lanes a few cycles in every four pixels, so there the buffer holds four pixels and
-either lane can run a pixel pair ahead of the merge.
+would stall both lanes a few cycles in every four pixels, because the lane also needs room for the
+first points of its next pixel while the other lane's last points leave: two points at C = 8 and three
+at C = 16, where a lane makes its points twice as fast. These are the fewest with which every bench run
+gives the rate of a four-pixel buffer (Throughput, below). The depth is then no power of two, so each
+buffer pointer is an index and a wrap bit.
 
 Rows and frames
 ---------------
@@ -495,7 +498,7 @@ Patch                    Change
 ======================== ==========================================================================
 ``rtl_channels``         ``CHANNELS_PER_CYCLE`` is 8
 ``rtl_left_ready``       ``lf_tready`` leaves the cycle's pop out of the buffer count
-``rtl_result_depth``     each lane's result buffer holds four pixels (Lane)
+``rtl_result_depth``     each lane's result buffer holds 18 points (Lane)
 ``rtl_staged_load``      the row writer sends the staging load, address and data from registers
 ``rtl_top_name``         the top module is ``aludra_dcs_c8``, with 1.0's ports
 ``tb_c8``                the bench instantiates ``aludra_dcs_c8`` and reads the copy's cases
@@ -520,14 +523,15 @@ a cycle, and each lane has three operand slots instead of two.
 Figure                                 Plan                  Measured
 ====================================== ===================== ==========================================
 Synthesized cells, macros included     67,402 (synth-c8)     65,303 (c8-synth-1), 64,586 with the
-                                                             staged load (c8-place-2), 72,077 with
-                                                             four-pixel results (c8-route-3)
+                                                             staged load (c8-place-2), 64,849 with
+                                                             18-point results (c8-place-6)
 Placed cells                           about 72,000          64,559, 0.90 of the plan (c8-place-1)
 Registers                              about 13,800          13,806 scan flops (c8-place-1)
 Registers behind clock gates                                 13,607 behind 130 gates (c8-place-1)
 Scan chain length                      about 860             862 and 863 (c8-place-1)
 Cell area, flip-flops at scan size     about 11,300 um2      10,377 um2 (c8-place-1), 10,353 um2
-                                                             (c8-place-3)
+                                                             (c8-place-3), 10,420 um2 with 18-point
+                                                             results (c8-place-6)
 SLVT share                             at most 32%           13.0% (c8-place-1)
 ====================================== ===================== ==========================================
 
@@ -551,9 +555,8 @@ changes (c8-place-3) has 10,353 um2 of cells:
 We froze these numbers in flow/config_c8.mk (``DIE_AREA`` 0 0 457.110 114.480, ``CORE_AREA`` 1.080
 1.080 456.030 113.400), and from then on the script only reports the utilization that they give. The
 die is 9.3% larger than 1.0's (47,865 um2), and its area is the derivative's locked die-area goal.
-The netlist with four-pixel result buffers (c8-route-3) has 11,558 um2 of cells and fills 48.7% of the
-frozen core. At 46% the script sizes a die of 469.206 x 117.180 um (54,982 um2, c8-fp-4), above the
-locked goal of 52,331 um2, so the outline stays and the utilization target is missed.
+The netlist with 18-point result buffers has 10,420 um2 of cells and fills 46.5% of the frozen core at
+floorplan, tap cells included (c8-place-6, ``make c8-check-floorplan``, which ``make test`` runs).
 
 Floorplan
 ~~~~~~~~~
@@ -697,10 +700,11 @@ Throughput
 A lane reads every other cycle, so the banks see twice 1.0's read rate and the row writer finds fewer
 free bank cycles. The peak is 0.5 points a cycle and the target 0.4, unscaled. The derivative's limits
 hold the bench's channel count at 8 and its rate at 0.4 or more. The figure of record is the
-derivative's sign-off bench run, 0.4989 points a cycle on the workload at 8 channels (signoff-c8-4).
+derivative's sign-off bench run, 0.4989 points a cycle on the workload at 8 channels (signoff-c8-6).
 The peak-rate bench (tests/peak_rate) gives 0.5000 at W = 256 with no bank conflicts and ``cor_tready``
-high (peak-rate-1), and ``make test`` holds it to at least 0.495. Bench runs on the copy outside
-sign-off gave (runs/2026-12-24-c8-placement.rst and runs/2026-12-25-c8-result-buffer.rst):
+high (peak-rate-3), and ``make test`` holds it to at least 0.495. Bench runs on the copy outside
+sign-off gave (runs/2026-12-24-c8-placement.rst, runs/2026-12-25-c8-result-buffer.rst and
+runs/2026-12-25-c8-route-6.rst):
 
 =================================== ======================== ====================
 Copy                                Workload                 Peak run
@@ -708,11 +712,13 @@ Copy                                Workload                 Peak run
 without the two timing patches      0.4834 points a cycle
 with the staged load                0.4784 points a cycle
 with both                           0.4793 points a cycle    0.4840
-with both and four-pixel results    0.4989 points a cycle    0.4996
+with both and 18-point results      0.4989 points a cycle    0.4996
 =================================== ======================== ====================
 
-At 16 channels the workload gives 0.8165 points a cycle with four-pixel result buffers, against the
-proportional target of 0.8, and 0.7534 with two-pixel ones (c16-bench-1).
+At 16 channels the workload gives 0.8165 points a cycle with 19-point result buffers, as with
+four-pixel ones, against the proportional target of 0.8, and 0.7534 with two-pixel ones (c16-bench-1,
+c16-bench-2). The locked bench's heights run fails there on a gap of 1,326 cycles between frames, with
+19, 20 and 32 points alike (c16-bench-2); 16 channels is not built.
 
 Verification
 ~~~~~~~~~~~~

@@ -154,3 +154,21 @@ signoff-c8-5,sign-off,11.7,,10.1,,0,13166,83178,signoff run signoff/aludra_dcs_c
 c8-sram-5,report,,,,,,,,make c8-sram-checks on c8-route-5 (c8_eco2) with signoff-c8-5's SPEF and the SRAM check derate: setup +48.6 ps at SS (bank 0 addr_in[7]); hold +10.3 ps at FF (bank 4 wd_in[13]); the same in shift mode
 ci-10,CI,,,,,,,,.ci/run on a clean clone of 12a586a with an empty HOME at 4 threads beside a sign-off run: pass in 17 min 13 s
 ci-11,CI,,,,,,,,.ci/run on a clean clone of 49c55e6 with an empty HOME at 8 threads: pass in 14 min 47 s
+c8-place-6a,placement,,,,,,,,trial: make c8-place and c8-check-floorplan with 20-point result buffers (2 * POINTS + POINTS / 2): utilization 47.2% at floorplan (FAIL against 46% within 1 point); every other floorplan item passes; 67924 synthesized cells; 22600 um2 with macros
+depth-trials-1,simulation,,,,,,,,signoff run --only design bench and tests/peak_rate/run.sh on scratch copies of the derivative's sources with DEPTH set by hand: 8 channels 17 points workload 0.4985 peak bench 0.5000 and 0.5000; 18 points 0.4989 in 43135 cycles and 0.5000 and 0.5000 (as 32 points)
+c16-bench-2,simulation,,,,,,,,the same at CHANNELS_PER_CYCLE = 16: 18 points workload 0.8123 peak bench 0.8609 and 0.8710 locked peak run 0.9019; 19 and 20 points 0.8165 0.8881 0.8878 and 0.9446 (as 32 points); heights fails at 16 channels with 19 20 and 32 points alike (gap between frames 1326 cycles at cycle 193779)
+c8-place-6,placement,,,,,10420,,,make c8-place and c8-check-floorplan on b20e450 (18-point result buffers at 8 channels): utilization 46.5% at floorplan; all items pass; 64849 synthesized cells (synth_stat.txt); 14216 scan flops in 16 chains of 888 and 889; flow/floorplan.py gives 10420 um2 of cells (flip-flops at scan size)
+signoff-c8-bench-3,sign-off function,,,,,,,,signoff run --only lock design bench on the derivative's copy of b20e450: 15 of 15 bench runs pass; workload 0.4989 points a cycle; first result latency 32 cycles
+peak-rate-3,simulation,,,,,,,,make test-c8-peak-rate on b20e450: 0.5000 with rf_ every cycle and 0.5000 with rf_ on 30%; PASS
+peak-rate-unmended-2,simulation,,,,,,,,make c8-peak-rate-unmended on b20e450: 0.4830 and 0.4825 points a cycle; the bench fails on the rate alone as required
+c8-cts-6,CTS,9.8,,5.7,,,,,make signoff-derivative on b20e450 at 8 threads (flow estimate after the tree's repair): test-enable split of 355 of 365 nets by 1365 buffers (FLW-0963); 14216 registers mean 307.2 ps; port registers -20.2 to +29.9 ps of the mean (FLW-0905); 2296 hold buffers
+c8-grt-6,global route,10.1,0,10.0,0,,,,same run: no overflow on any layer; 821246 um of wire; flow estimate after repair with 10 ps margins; 7 min 26 s
+c8-route-6,detailed route,,,,,0,,,same run: 0 violations in 39 min 2 s at 34.8 GB; final report and GDS
+c8-eco-6,ECO,,,,,0,,,same run: first ECO round on sign-off's SPEF of c8-route-6 (variant c8_eco): read setup +16.5 ps hold -0.9 ps and 2 slew misses on 1 net; 1 slew buffer and 70 hold buffers; 0 of 71 new or resized cells moved more than 10 um; ECO route 0 violations
+c8-eco2-6,ECO,,,,,,,,same run: second ECO round on c8_eco's sign-off SPEF: setup +16.7 ps hold +10.0 ps no slew or capacitance miss; nothing repaired and the routed block kept unchanged (FLW-0930 FLW-0932)
+views-c8-6,views,,,,,,,,same run: make views of c8_eco2 into build/views-c8_eco2; hand-off SDC mean clock arrival 255.8 ps at SS and 163.6 ps at FF; copied to views/c8 by make c8-views-update
+signoff-c8-6a,sign-off,16.7,,7.0,,0,11597,,same run's recorded signoff run on c8_eco2: SIGNOFF FAIL on rebuilt alone (views/c8 held c8-route-5's views); 28 other checks pass
+check-clock-c8-route-6,report,,,,,,,,same run's c8-checks (scripts/check_clock_tree.tcl after the tree): port registers +29.4 ps at SS +20.8 ps at FF +23.2 ps at TT (limit 30); skew 56.8 ps SS 43.6 ps FF 47.2 ps TT; clock-pin slew 30.6 ps at TT
+c8-checks-6,report,,,,,,,72548,same run: make -k c8-checks c8-check-floorplan fourstate-c8 on c8_eco2: all pass; SLVT 7.2% of 72548 cells; 14003 of 14216 registers behind 1641 clock gates; 72548 placed cells; 16 scan chains of 888 and 889 shifted; utilization 46.5% at floorplan; four-state 3051 cycles 256 result beats
+signoff-c8-6,sign-off,16.7,,7.0,,0,11597,72548,signoff run signoff/aludra_dcs_c8.toml -D variant=c8_eco2 -D flow=c8 -j 8 --record after make c8-views-update: SIGNOFF PASS (29 checks); setup +16.7 ps SS; hold +26.1 SS +15.4 TT +7.0 FF; shift setup +4.88 ns; clock-pin slew 32.8 ps; IR 1.08% VDD 1.06% VSS; 89.0 mW; bench 0.4989; 64839 synthesized cells; DRC 0; LVS pass
+c8-sram-6,report,,,,,,,,make c8-sram-checks SRAM_PARASITICS=build/signoff-parasitics-c8-eco/parasitics on c8_eco2 with the SRAM check derate: setup +47.8 ps at SS (bank 2 addr_in[6]); hold +10.4 ps at FF (offset queue wd_in[19]); the same hold in shift mode

@@ -22,18 +22,18 @@ aludra_dcs_c8,bench_cycles,43135
 aludra_dcs_c8,bench_first_result_latency,32
 aludra_dcs_c8,bench_points_per_cycle,0.4989
 aludra_dcs_c8,bench_rf_lead_pixels,448
-aludra_dcs_c8,cell_area_um2,13166.4
+aludra_dcs_c8,cell_area_um2,11597.2
 aludra_dcs_c8,core_area_um2,51100
 aludra_dcs_c8,die_area_um2,52330
 aludra_dcs_c8,excepted_endpoints,0
 aludra_dcs_c8,exceptions,2
-aludra_dcs_c8,hold_slack_ns,0.01007
+aludra_dcs_c8,hold_slack_ns,0.006962
 aludra_dcs_c8,period_ns,1
-aludra_dcs_c8,power_mw,92.8034
-aludra_dcs_c8,setup_slack_ns,0.011743
-aludra_dcs_c8,synth_cells,72067
-aludra_dcs_c8,timed_endpoints,90228
-aludra_dcs_c8,wire_length_um,776300
+aludra_dcs_c8,power_mw,89.0249
+aludra_dcs_c8,setup_slack_ns,0.016688
+aludra_dcs_c8,synth_cells,64839
+aludra_dcs_c8,timed_endpoints,79055
+aludra_dcs_c8,wire_length_um,682185
 aludra_dcs_eco1,bench_channels_per_cycle,4
 aludra_dcs_eco1,bench_cycles,83504
 aludra_dcs_eco1,bench_first_result_latency,36

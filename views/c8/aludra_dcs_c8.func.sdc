@@ -33,23 +33,23 @@ set_timing_derate -early 1.10 -cell_check [get_lib_cells {*/fakeram_256x128 */fa
 # PORT BUDGETS
 # Port delays count from the clock edge at the clk pin. Each is the budget of the specification,
 # which counts from the mean clock arrival at the registers, plus that arrival for an input and
-# less it for an output: 298.2 ps at SS for -max and 196.2 ps at FF for -min. Setup is timed
+# less it for an output: 255.8 ps at SS for -max and 163.6 ps at FF for -min. Setup is timed
 # at SS and hold at FF with these figures.
 
 # FEATURE EXTRACTOR STREAMS, NORTH EDGE
-set_input_delay -clock [get_clocks clk] -max 698.2 [get_ports {rf_tvalid rf_tdata[*] rf_tuser lf_tvalid lf_tdata[*] lf_tuser}]
-set_input_delay -clock [get_clocks clk] -min 196.2 [get_ports {rf_tvalid rf_tdata[*] rf_tuser lf_tvalid lf_tdata[*] lf_tuser}]
-set_output_delay -clock [get_clocks clk] -max 101.8 [get_ports {rf_tready lf_tready}]
-set_output_delay -clock [get_clocks clk] -min -196.2 [get_ports {rf_tready lf_tready}]
+set_input_delay -clock [get_clocks clk] -max 655.8 [get_ports {rf_tvalid rf_tdata[*] rf_tuser lf_tvalid lf_tdata[*] lf_tuser}]
+set_input_delay -clock [get_clocks clk] -min 163.6 [get_ports {rf_tvalid rf_tdata[*] rf_tuser lf_tvalid lf_tdata[*] lf_tuser}]
+set_output_delay -clock [get_clocks clk] -max 144.2 [get_ports {rf_tready lf_tready}]
+set_output_delay -clock [get_clocks clk] -min -163.6 [get_ports {rf_tready lf_tready}]
 
 # UPDATE UNIT STREAMS, SOUTH EDGE
-set_input_delay -clock [get_clocks clk] -max 748.2 [get_ports {ofs_tvalid ofs_tdata[*] ofs_tuser cor_tready}]
-set_input_delay -clock [get_clocks clk] -min 196.2 [get_ports {ofs_tvalid ofs_tdata[*] ofs_tuser cor_tready}]
-set_output_delay -clock [get_clocks clk] -max 151.8 [get_ports {ofs_tready cor_tvalid cor_tdata[*] cor_tlast}]
-set_output_delay -clock [get_clocks clk] -min -196.2 [get_ports {ofs_tready cor_tvalid cor_tdata[*] cor_tlast}]
+set_input_delay -clock [get_clocks clk] -max 705.8 [get_ports {ofs_tvalid ofs_tdata[*] ofs_tuser cor_tready}]
+set_input_delay -clock [get_clocks clk] -min 163.6 [get_ports {ofs_tvalid ofs_tdata[*] ofs_tuser cor_tready}]
+set_output_delay -clock [get_clocks clk] -max 194.2 [get_ports {ofs_tready cor_tvalid cor_tdata[*] cor_tlast}]
+set_output_delay -clock [get_clocks clk] -min -163.6 [get_ports {ofs_tready cor_tvalid cor_tdata[*] cor_tlast}]
 
 # RESET AND SCAN
-set_input_delay -clock [get_clocks clk] -max 748.2 [get_ports {rst_n scan_en scan_in[*]}]
-set_input_delay -clock [get_clocks clk] -min 196.2 [get_ports {rst_n scan_en scan_in[*]}]
-set_output_delay -clock [get_clocks clk] -max 151.8 [get_ports {scan_out[*]}]
-set_output_delay -clock [get_clocks clk] -min -196.2 [get_ports {scan_out[*]}]
+set_input_delay -clock [get_clocks clk] -max 705.8 [get_ports {rst_n scan_en scan_in[*]}]
+set_input_delay -clock [get_clocks clk] -min 163.6 [get_ports {rst_n scan_en scan_in[*]}]
+set_output_delay -clock [get_clocks clk] -max 194.2 [get_ports {scan_out[*]}]
+set_output_delay -clock [get_clocks clk] -min -163.6 [get_ports {scan_out[*]}]
