@@ -303,10 +303,11 @@ where a product needs 0.4 points a cycle or more. Its ports, clock, modes, budge
 each interface are 1.0's, and so is every rule of the Aludra-DCS interface, except ``lf_tready``'s
 timing (below). Release 2.0's figures come from its second routed pass and that pass's ECO round
 (c8-route-2, variant ``c8_eco``), signed off in signoff-c8-3 (runs/2026-12-24-c8-closure.rst). The
-layout at this commit, with four-pixel result buffers, is c8-route-5 after two ECO rounds (variant
-``c8_eco2``), signed off in signoff-c8-5 (runs/2026-12-25-c8-route-5.rst): setup +11.7 ps at SS, hold
-+10.1 ps at FF, 92.8 mW on the workload at TT and a static drop of 1.48% on VDD and 1.62% on VSS.
-Figures below that name signoff-c8-3 or views-c8-2 are release 2.0's and were not measured again.
+layout at this commit, with result buffers of 18 points a lane, is c8-route-6 after two ECO rounds
+(variant ``c8_eco2``), signed off in signoff-c8-6 (runs/2026-12-25-c8-route-6.rst): setup +16.7 ps at
+SS, hold +7.0 ps at FF, 89.0 mW on the workload at TT and a static drop of 1.08% on VDD and 1.06% on
+VSS.
+Figures below that name signoff-c8-3 are release 2.0's.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -334,19 +335,19 @@ The supply pins are the M8 and M9 straps, as in 1.0. M9 pairs stand every 32.4 u
 Power and drop
 ~~~~~~~~~~~~~~
 
-On the workload at TT the derivative draws 88.4 mW (signoff-c8-3), 58.7 mW of it in the SRAMs (their
+On the workload at TT the derivative draws 89.0 mW (signoff-c8-6), 58.6 mW of it in the SRAMs (their
 Liberty power and the specification's estimates) and 8.8 mW in the clock tree, against 76.0 mW with
 58.0 mW in the SRAMs for 1.0 (signoff-3). Its own static drop with ideal supplies
-on its M9 pins is 1.18% on VDD and 1.10% on VSS (signoff-c8-3), which leaves 0.82 and 0.90 points of
+on its M9 pins is 1.08% on VDD and 1.06% on VSS (signoff-c8-6), which leaves 0.92 and 0.94 points of
 the 2% budget to the chip's grid above it, against 0.49 points for 1.0 (1.51%).
 
 Rate and ``lf_``
 ~~~~~~~~~~~~~~~~
 
 Release 2.0's derivative measured 0.4793 points a cycle on the workload (signoff-c8-3), where 1.0
-gives 0.25 at four channels. From commit e003f60 its lanes hold four pixels of results, and it measures
-0.4989 (signoff-c8-4) and reaches its peak of 0.5 with no bank conflicts and ``cor_tready`` high
-(peak-rate-1). That layout is not yet signed off. ``lf_`` takes at most three beats of a frame in any four consecutive
+gives 0.25 at four channels. The current layout's lanes hold 18 points of results
+each, and it measures 0.4989 (signoff-c8-6) and reaches its peak of 0.5 with no bank conflicts and
+``cor_tready`` high (peak-rate-3). ``lf_`` takes at most three beats of a frame in any four consecutive
 cycles, where 1.0 takes up to one a cycle, with single low cycles while a left-queue write waits for a
 lane's read. Both can hold ``lf_tready`` low for longer while the left queue is full, and at a frame
 end until the next frame's configuration has been taken, as the Aludra-DCS interface states. The
@@ -356,8 +357,8 @@ changes.
 Clock and views
 ~~~~~~~~~~~~~~~
 
-The mean insertion delay from an ideal edge at ``clk`` is 283.8 ps at SS and 182.2 ps at FF
-(views-c8-2), so the hand-off SDCs give ``rf_`` and ``lf_`` inputs until 683.8 ps at SS, and the other
+The mean insertion delay from an ideal edge at ``clk`` is 255.8 ps at SS and 163.6 ps at FF
+(views-c8-6), so the hand-off SDCs give ``rf_`` and ``lf_`` inputs until 655.8 ps at SS, and the other
 budgets follow as for 1.0. The views are named after the cell, ``aludra_dcs_c8``, so that one library
 can hold both blocks:
 
@@ -377,8 +378,8 @@ Take 1.1 where four channels a cycle serve, since it clamps the correlations to 
 derivative where the product needs more than 0.25 points a cycle at eight channels; its results are
 1.1's. Release 2.0 (commit 4a8cdd0) hands it over: release-3 built and signed off all three
 configurations from a clean checkout (runs/2026-12-24-release-3.rst), with the derivative's stream
-resumed once after it was killed for memory. Take its views from ``views/c8`` at that commit. The
-derivative with four-pixel result buffers, from commit e003f60, is not yet signed off.
+resumed once after it was killed for memory. Release 2.0's views are in ``views/c8`` at that commit;
+``views/c8`` at this commit holds the views of the current layout, c8-route-6.
 
 Reset, streams and frames
 -------------------------

@@ -187,7 +187,7 @@ module and hand-off cell are named ``aludra_dcs_c8``.
 
 - Rate. It works eight channels a cycle, so its peak is one point every two cycles (0.5 points a cycle)
   with no conflicts and ``cor_tready`` high. Its sign-off bench run measured 0.4989 points a cycle on
-  the workload (signoff-c8-4), and its peak-rate bench 0.5000 at W = 256 (peak-rate-1,
+  the workload (signoff-c8-6), and its peak-rate bench 0.5000 at W = 256 (peak-rate-3,
   ``make test-c8-peak-rate``).
 - Results. They are release 1.1's, from -127 to 127.
 - ``lf_``. ``lf_tready`` is decided from the input buffer's count with the cycle's push but without its

@@ -391,9 +391,9 @@ the hold buffers on the SRAM inputs.
 
 In 1.0 and 1.1 the SRAM checks carry no derate, and the SRAM inputs have +95.8 ps of setup at SS and
 +4.2 ps of hold at FF (bank 0's ``wd_in[111]``) on sign-off's parasitics (sram-r4-10, sram-r4-11).
-With 10% on the checks the hold margin there would be -0.8 ps. The derivative's layout c8-route-5 has
-+48.6 ps of setup at SS (bank 0's ``addr_in[7]``) and +10.3 ps of hold at FF (bank 4's ``wd_in[13]``)
-with the derate, in both modes (c8-sram-5).
+With 10% on the checks the hold margin there would be -0.8 ps. The derivative's layout c8-route-6 has
++47.8 ps of setup at SS (bank 2's ``addr_in[6]``) and +10.4 ps of hold at FF (the offset queue's
+``wd_in[19]``) with the derate, in both modes (c8-sram-6).
 
 A2, SRAM to the capture register beside it. The read takes 218 ps (240 ps derated) and the register is
 a few microns away, so A2 has more than half the cycle spare.
@@ -672,15 +672,15 @@ branch buffers may be placed over a macro and are then legalized beside it, and 
 hangs more than 100 um from its driver gets a repeater 10 um from the driver. After the tree of
 c8-route-2 the port registers lie within +29.0 ps at SS, +19.0 ps at FF and +22.6 ps at TT of the mean,
 and the worst clock-pin slew at TT is 29.7 ps. On the global route's parasitics they lie within 27.1 ps
-at SS. That tree hung a repeater on every branch longer than 50 um. With the four-pixel result
-buffers it put the left ingress's data registers at the west end +35.2 ps from the mean at SS
+at SS. That tree hung a repeater on every branch longer than 50 um. On the netlist with four-pixel
+result buffers it put the left ingress's data registers at the west end +35.2 ps from the mean at SS
 (c8-cts-5): their branch crossed two repeaters, one on the first level of the west half, and each
 repeater is a stage of 18 to 25 ps, more than the wire delay that it saves on a hang under 100 um
-(port-lat-1). With repeaters only beyond 100 um (5 in place of 50) the port registers of c8-route-5
-lie within -28.1 ps at SS, +26.0 ps at FF and +24.1 ps at TT of the mean after the tree, the skew at SS
-is 59.3 ps and the worst clock-pin slew at TT 27.9 ps (check-clock-c8-route-5). Matching repeaters on
-sibling branches (c8x-cts-1) and repeaters at the middle of the hang (c8x-cts-2) did not narrow the
-spread (runs/2026-12-25-c8-route-5.rst).
+(port-lat-1), so repeaters now go only on hangs beyond 100 um. Matching repeaters on sibling branches
+(c8x-cts-1) and repeaters at the middle of the hang (c8x-cts-2) did not narrow the spread
+(runs/2026-12-25-c8-route-5.rst). In the current layout, c8-route-6, the port registers lie within
++29.4 ps at SS, +20.8 ps at FF and +23.2 ps at TT of the mean after the tree, the skew at SS is 56.8 ps
+and the worst clock-pin slew at TT 30.6 ps (check-clock-c8-route-6).
 
 Each copy of a clock gate shares its gate's test enable, so one buffer of the placement's
 ``scan_en`` tree came to drive up to 98 test-enable pins in a box of about 8 x 8 um. Routed, such a
@@ -690,8 +690,8 @@ the gate copies, flow/pre_cts.tcl therefore splits every net that drives a test-
 gate or of a scan flop) and has more than 16 loads into groups of at most 16 pins within 40 um, each
 behind a BUFx4f at its centre (``ENABLE_FANOUT``, ``ENABLE_SPAN`` and ``ENABLE_BUFFER`` in
 flow/config_c8.mk). Only these nets change, because a fanout limit in the constraints binds every net
-in the later repairs (c8-grt-4). In c8-cts-5 the split took 408 of the 415 test-enable nets, the
-widest with 497 loads, and added 1,520 buffers. ``scan_en`` is held by case analysis in functional
+in the later repairs (c8-grt-4). In c8-cts-6 the split took 355 of the 365 test-enable nets, the
+widest with 215 loads, and added 1,365 buffers. ``scan_en`` is held by case analysis in functional
 mode, and in shift mode the extra stage falls within its 4,000 ps budget.
 
 Throughput
@@ -751,11 +751,13 @@ The hand-off cell is ``aludra_dcs_c8`` in the LEF, Liberty, GDS and netlist, so 
 both blocks cannot mix their views. The derivative has 1.0's ECO round on sign-off's parasitics
 (``make c8-eco``, variant ``c8_eco``) and then a second round on the first round's sign-off parasitics
 (variant ``c8_eco2``, ``ECO_ROUNDS = 2``), since the first round's repairs on its own estimate left a
-few picoseconds of setup and hold on c8-route-5 (signoff-c8-5q). The round also splits signal nets
+few picoseconds of setup and hold on c8-route-5 (signoff-c8-5q); on c8-route-6 the second round
+found nothing to repair and kept the first round's block (c8-eco2-6). The round also splits signal nets
 that break the slew or capacitance limit on sign-off's parasitics into groups of at most 8 pins within
 30 um, because ``repair_design`` judges changed nets on wire load models once the SPEF is read.
 ``make c8-views`` writes the views of the second round's layout to build/views-c8_eco2. ``make c8-views-update`` copies them to views/c8, and no target of the derivative
 writes 1.0's or 1.1's views. signoff/aludra_dcs_c8.toml signs the ECO's layout off against the
 derivative's own limits, and ``make signoff`` runs the derivative's whole round (``make
 c8-signoff-round``) after release 1.1. ``make test`` runs the derivative's bench on its copy, sign-off's
-early run on its synthesized netlist (``make test-c8``) and the left ingress's unit bench.
+early run on its synthesized netlist (``make test-c8``), its floorplan check on its placed database
+(``make c8-check-floorplan``) and the left ingress's unit bench.

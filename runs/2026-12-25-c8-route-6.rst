@@ -1,5 +1,5 @@
 Eight-channel derivative: result buffers of 18 points, and the layout c8-route-6
-==============================================================================
+================================================================================
 
 The four-pixel result buffers (32 points a lane) filled 48.7% of the derivative's locked core at
 floorplan, against 46% within one point (c8-checks-5). This record covers the shallower buffer and the

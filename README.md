@@ -11,22 +11,22 @@ SRAM macros. Releases 1.0 and 1.1 process four channels a cycle, and the derivat
 
 | Target | Specification | 1.0 | 1.1 | Derivative | Run (1.0, 1.1, derivative) |
 |---|---|---|---|---|---|
-| Clock, setup | 1.0 GHz at SS, 0.63 V, 100 C, 30 ps uncertainty | WNS +6.5 ps (func SS) | +6.5 ps | +11.7 ps | release-1, release-2, signoff-c8-5 |
-| Hold | met at SS, TT and FF, 8 ps uncertainty | +19.4 ps SS, +11.9 ps TT, +3.3 ps FF | +19.4, +11.9, +2.9 ps | +28.0, +17.5, +10.1 ps | release-1, release-2, signoff-c8-5 |
-| `scan_en`, shift mode | 10 ns, 4,000 ps budget | setup +4.78 ns SS, hold +0.05 ns FF | setup +4.78 ns SS | setup +4.74 ns SS | signoff-timing-base, signoff-eco1d, signoff-c8-5 |
-| Port-register clock skew | within 50 ps of the mean | 37.9 ps | 37.8 ps | 28.1 ps SS, 26.0 ps FF, 24.1 ps TT after the tree (own check) | release-1, release-2, check-clock-c8-route-5 |
-| Clock-pin slew | at most 60 ps at TT | 41.9 ps | 41.9 ps | 32.7 ps | release-1, release-2, signoff-c8-5 |
-| Data-pin slew | at most 320 ps | no pin over | no pin over | no pin over | release-1, release-2, signoff-c8-5 |
-| Cells | about 50,000 placed (72,000 planned for the derivative) | 54,400 placed, 50,919 synthesized | 54,406 placed | 83,178 placed, 72,067 synthesized | release-1, release-2, c8-checks-5 and signoff-c8-5 |
-| Channels per cycle | 4 to 16 | 4 | 4 | 8 | synth-c4, synth-c4, signoff-c8-5 |
-| Sustained throughput | at least 0.4 points a cycle at 8 channels, 1.0 and 1.1 scaled | 0.50 scaled (0.25 at 4 channels) | 0.50 scaled | 0.4989 | release-1, release-2, signoff-c8-5 |
-| Outline | 4:1, 46% starting utilization, frozen die | die 437.724 x 109.350 um, core 435.564 x 107.190 um | same | die 457.110 x 114.480 um (52,330 um2), core 454.950 x 112.320 um, frozen; 48.7% at floorplan (miss, pending) | release-1, release-2, c8-checks-5 |
-| SLVT share | at most 32% of cells | 9.7% | 9.7% | 8.1% | release-1, release-2, c8-checks-5 |
-| Static IR drop | 2% per rail | 1.51% | 1.51% | 1.48% VDD, 1.62% VSS | release-1, release-2, signoff-c8-5 |
-| Power on the workload | (estimate) | 76.0 mW, 58.0 mW of it SRAM estimates | 76.0 mW | 92.8 mW | release-1, release-2, signoff-c8-5 |
-| DRC, LVS | kit deck clean, every pin traced | 0 beyond the stock block, LVS pass, 0 router markers | pass | pass, 0 router markers | release-1, release-2, signoff-c8-5 |
+| Clock, setup | 1.0 GHz at SS, 0.63 V, 100 C, 30 ps uncertainty | WNS +6.5 ps (func SS) | +6.5 ps | +16.7 ps | release-1, release-2, signoff-c8-6 |
+| Hold | met at SS, TT and FF, 8 ps uncertainty | +19.4 ps SS, +11.9 ps TT, +3.3 ps FF | +19.4, +11.9, +2.9 ps | +26.1, +15.4, +7.0 ps | release-1, release-2, signoff-c8-6 |
+| `scan_en`, shift mode | 10 ns, 4,000 ps budget | setup +4.78 ns SS, hold +0.05 ns FF | setup +4.78 ns SS | setup +4.88 ns SS | signoff-timing-base, signoff-eco1d, signoff-c8-6 |
+| Port-register clock skew | within 50 ps of the mean | 37.9 ps | 37.8 ps | 29.4 ps SS, 20.8 ps FF, 23.2 ps TT after the tree (own check) | release-1, release-2, check-clock-c8-route-6 |
+| Clock-pin slew | at most 60 ps at TT | 41.9 ps | 41.9 ps | 32.8 ps | release-1, release-2, signoff-c8-6 |
+| Data-pin slew | at most 320 ps | no pin over | no pin over | no pin over | release-1, release-2, signoff-c8-6 |
+| Cells | about 50,000 placed (72,000 planned for the derivative) | 54,400 placed, 50,919 synthesized | 54,406 placed | 72,548 placed, 64,839 synthesized | release-1, release-2, c8-checks-6 and signoff-c8-6 |
+| Channels per cycle | 4 to 16 | 4 | 4 | 8 | synth-c4, synth-c4, signoff-c8-6 |
+| Sustained throughput | at least 0.4 points a cycle at 8 channels, 1.0 and 1.1 scaled | 0.50 scaled (0.25 at 4 channels) | 0.50 scaled | 0.4989 | release-1, release-2, signoff-c8-6 |
+| Outline | 4:1, 46% starting utilization, frozen die | die 437.724 x 109.350 um, core 435.564 x 107.190 um | same | die 457.110 x 114.480 um (52,330 um2), core 454.950 x 112.320 um, frozen; 46.5% at floorplan | release-1, release-2, c8-checks-6 |
+| SLVT share | at most 32% of cells | 9.7% | 9.7% | 7.2% | release-1, release-2, c8-checks-6 |
+| Static IR drop | 2% per rail | 1.51% | 1.51% | 1.08% VDD, 1.06% VSS | release-1, release-2, signoff-c8-6 |
+| Power on the workload | (estimate) | 76.0 mW, 58.0 mW of it SRAM estimates | 76.0 mW | 89.0 mW | release-1, release-2, signoff-c8-6 |
+| DRC, LVS | kit deck clean, every pin traced | 0 beyond the stock block, LVS pass, 0 router markers | pass | pass, 0 router markers | release-1, release-2, signoff-c8-6 |
 | ECO size | goals set from the cone | | 6 cells added, none removed or moved, 22 nets rerouted | | release-2 |
-| Result range | -128 to 127 in 1.0, -127 to 127 from 1.1 on | bench passes | bench passes, only -128 results move | bench passes on 1.1's cases | release-1, release-2, signoff-c8-5 |
+| Result range | -128 to 127 in 1.0, -127 to 127 from 1.1 on | bench passes | bench passes, only -128 results move | bench passes on 1.1's cases | release-1, release-2, signoff-c8-6 |
 
 ## Status
 
@@ -46,39 +46,38 @@ derivative (29), each with the lock check, and the own checks passed on all thre
 stream was killed for memory in its ECO route and was resumed by `make signoff-derivative` in the same
 clone, so make signoff did not end in one piece. Its figures equal the committed records (signoff-c8-2):
 all 95 but the RTL simulation time. `signoff run --release` inside the clone gave SIGNOFF PASS for all three, with the record equal
-(20, 20 and 19 figures). The table's derivative column is this commit's layout, c8-route-5 (below).
+(20, 20 and 19 figures). The table's derivative column is this commit's layout, c8-route-6 (below).
 
-The derivative at this commit has four-pixel result buffers in its lanes, so it reaches its peak of
-0.5 points a cycle (0.5000 on the peak-rate bench, peak-rate-1), and its SDC derates the SRAM setup and
-hold checks by 10% (runs/2026-12-25-c8-result-buffer.rst). Its layout c8-route-5 (commits 6f2921a to
-12a586a, [layout picture](runs/2026-12-25-c8-route-5.png)) splits the test-enable nets before the tree,
-hangs tree repeaters only beyond 100 um, and runs two ECO rounds on sign-off's parasitics
-(runs/2026-12-25-c8-route-5.rst). signoff-c8-5, `signoff run signoff/aludra_dcs_c8.toml -D variant=c8_eco2
---record` on that layout, gave SIGNOFF PASS (29 checks) with setup +11.7 ps and hold +10.1 ps at FF, and
-the own checks pass except the utilization (c8-checks-5). That layout was built stage by stage (the flow at
-6f2921a, the first ECO round at a91f40d and the second at 12a586a), not by one `make signoff` from a
-clean checkout. The larger netlist fills 48.7% of the locked outline, and the requirements' 46% would need a die of 54,982 um2 against the locked goal of 52,331 um2, so the
-floorplan check's utilization stays in `signoff/pending`. Release 2.0 (commit 4a8cdd0) remains the
-last release; `views/c8` now holds c8-route-5's views.
+The derivative at this commit holds 18 points of results in each lane, the fewest with which it keeps
+the rate of a four-pixel buffer: 0.4989 points a cycle on the workload and its peak of 0.5 (0.5000 on
+the peak-rate bench, peak-rate-3). It fills 46.5% of its locked core at floorplan (c8-place-6), and its
+SDC derates the SRAM setup and hold checks by 10%. Its layout c8-route-6 ([layout
+picture](runs/2026-12-25-c8-route-6.png), runs/2026-12-25-c8-route-6.rst) was built by one `make
+signoff-derivative` on b20e450, from synthesis through two ECO rounds on sign-off's parasitics to its
+own checks, which all pass (c8-checks-6). signoff-c8-6, `signoff run signoff/aludra_dcs_c8.toml -D
+variant=c8_eco2 --record` on that layout, gave SIGNOFF PASS (29 checks) with setup +16.7 ps and hold
++7.0 ps at FF. `signoff/pending` is empty. Release 2.0 (commit 4a8cdd0) remains the
+last release; `views/c8` now holds c8-route-6's views.
 
 Open work and listed weaknesses:
-- The derivative's netlist fills 48.7% of its locked outline at floorplan, against the requirements'
-  46% within 1 point; the outline that 46% needs is larger than the locked die-area goal
-  (`signoff/pending`). This needs a decision on the lock.
 - `make signoff` has not yet run in one piece. In release-3 the kernel killed the derivative's ECO route
   for memory, and d8275ac put release 1.1's ECO steps under the route lock. release-4-r1 ran `make
   signoff-release1` of 3ed1511 from a clean clone in one piece: 1.0 and 1.1 signed off again with
-  records equal to the committed ones, and 1.0's netlist and DEF hash as release-2's.
+  records equal to the committed ones, and 1.0's netlist and DEF hash as release-2's. `make
+  signoff-derivative` of b20e450 ran in one piece in the working checkout, from synthesis on
+  (c8-route-6), not from a clean checkout: its recorded run failed on `rebuilt`
+  alone (signoff-c8-6a), because views/c8 changes only by `make c8-views-update`, and signoff-c8-6
+  passed once the new views were copied in.
 - Releases 1.0 and 1.1 carry no derate on the SRAM setup and hold checks, since they keep their layout.
   1.0 has +95.8 ps of setup at SS and +4.2 ps of hold at FF at the SRAM inputs, which 10% on the checks
   would make +90.8 ps and -0.8 ps, at bank 0's `wd_in[111]` (sram-r4-10). 1.1's are the same
   (sram-r4-11).
 - Some mutants survive, for the reasons that doc/plan.rst gives. Two in the derivative's left ingress
   are caught by its own unit bench, not by the locked bench.
-- The derivative's tree meets the plan's 30 ps for port registers with 1.9 ps to spare at SS after the
-  tree (-28.1 ps, check-clock-c8-route-5).
-- Two ECO hold buffers of c8-route-5's first round stand 17.8 and 17.9 um from the place that the
-  repair chose, which lay over a macro (FLW-0967).
+- The derivative's tree meets the plan's 30 ps for port registers with 0.6 ps to spare at SS after the
+  tree (+29.4 ps, check-clock-c8-route-6).
+- At sixteen channels, which is not built, the locked bench's heights run fails on a gap of 1,326
+  cycles between frames, with result buffers of 19, 20 and 32 points alike (c16-bench-2, scratch copies).
 - SRAM timing and power rest on typical-only views and the specification's estimates.
 - Icarus 13 cannot read some of the RTL, so `make fourstate` simulates the Verilog that Yosys elaborates.
 - Two of the plan's own clock targets are missed inside the specification's limits (release-1, doc/plan.rst).
@@ -92,7 +91,8 @@ OpenROAD-flow-scripts in `$FLOW_HOME` with ASAP7, Yosys with slang, Verilator, I
 `make test` is the test command that CI runs. It covers the function checks of `signoff`, 1.1's bench, the
 flow through placement, `signoff --early` and the floorplan check, the derivative's bench and its early
 run on its synthesized netlist, the unit bench of the derivative's left ingress with its two mutants, and
-the derivative's peak-rate bench, with and without its four-pixel result buffers. It took 16 min 52 s at
+the derivative's peak-rate bench, with and without its deeper result buffers, and the derivative's
+floorplan check on its placed database. It took 16 min 52 s at
 6 threads beside a global route (ci-9, on b808e74). The other main targets are:
 - `make signoff` rebuilds and signs off 1.0 with 1.1 beside the derivative (`make -j2`), one detailed
   route at a time, and runs the own checks, in about 3.5 hours and outside CI. Its latest run from a
@@ -120,9 +120,9 @@ as the run records say. The block is one flat level, so no flat timing script is
 
 | Check | Command | Bad input that made it fail |
 |---|---|---|
-| Floorplan and scan targets (utilization, frozen die and core, keep-outs, pin sides and the island's pin window, macro orientation, island and pin channel, an M9 pair over each queue, the derivative's edge pairs, queue M7 pairs and M8 pitch, chains, layers) | `make check-floorplan`, `make c8-check-floorplan` | the utilization target moved to 60%, the frozen die given as 440 x 110 um, the island setting 90 um for the derivative, the M9 straps over the offset queue removed, or the derivative's first-pass grid (c8-route-1), which fails the three grid checks |
+| Floorplan and scan targets (utilization, frozen die and core, keep-outs, pin sides and the island's pin window, macro orientation, island and pin channel, an M9 pair over each queue, the derivative's edge pairs, queue M7 pairs and M8 pitch, chains, layers) | `make check-floorplan`, `make c8-check-floorplan` | the utilization target moved to 60%, the frozen die given as 440 x 110 um, the island setting 90 um for the derivative, the M9 straps over the offset queue removed, the derivative's first-pass grid (c8-route-1), which fails the three grid checks, or its netlist with result buffers of 32 or 20 points (48.7%, c8-checks-5; 47.2%, c8-place-6a) |
 | Derivative's left ingress: `lf_tready` rate, bursts, frame ends, data and order | `make test-left-ingress`, `make left-ingress-mutants` | the two mutants that survive the locked bench |
-| Derivative's peak rate: at least 0.495 points a cycle over rows 4 to 7 at W = 256 with no bank conflicts and `cor_tready` high, every result and frame mark | `make test-c8-peak-rate`, `make c8-peak-rate-unmended` | the derivative without its four-pixel result buffers (0.4830 points a cycle, peak-rate-unmended-1), and copies with `cor_tlast` inverted, one data bit flipped or `cor_tvalid` stuck low |
+| Derivative's peak rate: at least 0.495 points a cycle over rows 4 to 7 at W = 256 with no bank conflicts and `cor_tready` high, every result and frame mark | `make test-c8-peak-rate`, `make c8-peak-rate-unmended` | the derivative with two-pixel result buffers (0.4830 points a cycle, peak-rate-unmended-2), and copies with `cor_tlast` inverted, one data bit flipped or `cor_tvalid` stuck low |
 | Static IR drop before routing, against sign-off's power table or an activity estimate | `make c8-ir` (scripts/ir_placed.tcl) | the first pass's grid, 2.17% against the 2% limit (ir-corr-1) |
 | Four-state reset simulation in Icarus, with no output unknown after reset | `make fourstate` | a copy with `ofs_tready` undriven |
 | Clock skew and insertion delay, port registers within 30 ps of the mean at SS, TT and FF, clock-pin slew within 60 ps at TT | `make check-clock`, with `CLOCK_STAGE=grt` on the global route | the stock tree (+61.7 ps), or final-c4-16 with sign-off's TT parasitics (172.6 ps, 326 pins over 60) |
