@@ -172,3 +172,4 @@ check-clock-c8-route-6,report,,,,,,,,same run's c8-checks (scripts/check_clock_t
 c8-checks-6,report,,,,,,,72548,same run: make -k c8-checks c8-check-floorplan fourstate-c8 on c8_eco2: all pass; SLVT 7.2% of 72548 cells; 14003 of 14216 registers behind 1641 clock gates; 72548 placed cells; 16 scan chains of 888 and 889 shifted; utilization 46.5% at floorplan; four-state 3051 cycles 256 result beats
 signoff-c8-6,sign-off,16.7,,7.0,,0,11597,72548,signoff run signoff/aludra_dcs_c8.toml -D variant=c8_eco2 -D flow=c8 -j 8 --record after make c8-views-update: SIGNOFF PASS (29 checks); setup +16.7 ps SS; hold +26.1 SS +15.4 TT +7.0 FF; shift setup +4.88 ns; clock-pin slew 32.8 ps; IR 1.08% VDD 1.06% VSS; 89.0 mW; bench 0.4989; 64839 synthesized cells; DRC 0; LVS pass
 c8-sram-6,report,,,,,,,,make c8-sram-checks SRAM_PARASITICS=build/signoff-parasitics-c8-eco/parasitics on c8_eco2 with the SRAM check derate: setup +47.8 ps at SS (bank 2 addr_in[6]); hold +10.4 ps at FF (offset queue wd_in[19]); the same hold in shift mode
+ci-12,CI,,,,,,,,.ci/run on a clean clone of e327c4b with an empty HOME at 8 threads alone: pass in 24 min 32 s; derivative floorplan check 46.5% in make test; later commits of the session change only documents and run records

@@ -92,8 +92,8 @@ OpenROAD-flow-scripts in `$FLOW_HOME` with ASAP7, Yosys with slang, Verilator, I
 flow through placement, `signoff --early` and the floorplan check, the derivative's bench and its early
 run on its synthesized netlist, the unit bench of the derivative's left ingress with its two mutants, and
 the derivative's peak-rate bench, with and without its deeper result buffers, and the derivative's
-floorplan check on its placed database. It took 16 min 52 s at
-6 threads beside a global route (ci-9, on b808e74). The other main targets are:
+floorplan check on its placed database. It took 24 min 32 s at
+8 threads (ci-12, on e327c4b). The other main targets are:
 - `make signoff` rebuilds and signs off 1.0 with 1.1 beside the derivative (`make -j2`), one detailed
   route at a time, and runs the own checks, in about 3.5 hours and outside CI. Its latest run from a
   clean checkout is release-3 (runs/2026-12-24-release-3.rst).
